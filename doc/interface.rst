@@ -1,0 +1,462 @@
+Data-Out engine interface
+=========================
+
+``dataout_engine`` is the iSCSI target Data-Out sequencing engine of one 200GbE port. It takes write tasks from
+the SCSI command processor, checks every Data-Out PDU from the TCP receive engine against its task's sequence
+state, places accepted payload into the buffer manager in 32-byte-aligned writes, and sends R2Ts, recovery R2Ts
+and reissued R2Ts to the transmit PDU builder. This note specifies what is seen at the ports and in the
+configuration register, fully enough to verify the block from it. The implementation is described in the
+Data-Out engine design specification.
+
+We support DataPDUInOrder=Yes and DataSequenceInOrder=Yes only, so a task's data arrives in increasing offset
+order and one expected offset per task checks every sequence.
+
+Ports
+-----
+
+There is one clock, ``clk``, at 900 MHz in functional mode. Every port is registered at the block edge. Every
+output comes straight from a flop, so no output depends on an input in the same cycle.
+
+=========================  =====  ====  ==========  ===================================================================
+Port                       Width  Dir   Side        Meaning
+=========================  =====  ====  ==========  ===================================================================
+``clk``                    1      in    north-east  Clock, at the north-east corner
+``rst_n``                  1      in    north       Synchronous reset, active low
+``scan_en``                1      in    north       Scan shift enable, also the clock gates' test enable
+``scan_in``                16     in    north       Scan chain inputs
+``scan_out``               16     out   north       Scan chain outputs
+``rx_hdr_valid``           1      in    west        A Data-Out header is presented
+``rx_hdr_ready``           1      out   west        The engine takes a header at this edge
+``rx_hdr_conn``            16     in    west        TCP connection the PDU came on
+``rx_hdr_ttt``             32     in    west        Target Transfer Tag
+``rx_hdr_itt``             32     in    west        Initiator Task Tag
+``rx_hdr_datasn``          32     in    west        DataSN
+``rx_hdr_offset``          32     in    west        Buffer offset
+``rx_hdr_length``          24     in    west        DataSegmentLength, bytes
+``rx_hdr_final``           1      in    west        F bit
+``rx_data_valid``          1      in    west        A payload beat is presented
+``rx_data_ready``          1      out   west        The engine takes a beat at this edge
+``rx_data``                256    in    west        Payload beat, PDU byte 32b + k in bits 8k+7:8k of beat b
+``rx_data_last``           1      in    west        Last beat of a PDU
+``rx_active``              1      out   west        Low during reset and the sweep; its fall restarts both channels
+``setup_valid``            1      in    north       A setup packet is presented
+``setup_ready``            1      out   north       The engine takes the packet at this edge
+``setup_data``             256    in    north       Setup packet
+``setup_abort_done``       1      out   north       One-cycle pulse: an abort has completed
+``setup_abort_task``       10     out   north       Task slot of that abort, valid with ``setup_abort_done``
+``r2t_valid``              1      out   north       An R2T is presented
+``r2t_ready``              1      in    north       The transmit PDU builder takes the R2T at this edge
+``r2t_itt``                32     out   north       Initiator Task Tag
+``r2t_ttt``                32     out   north       Target Transfer Tag, ``{6'b0, tag[15:0], task[9:0]}``
+``r2t_sn``                 32     out   north       R2TSN, zero-extended from 16 bits
+``r2t_offset``             32     out   north       Buffer offset of the requested range
+``r2t_length``             24     out   north       Desired data transfer length, bytes
+``r2t_recovery``           1      out   north       The R2T is a recovery R2T or a reissue
+``place_valid``            1      out   east        One write this cycle
+``place_addr``             64     out   east        Write address, 32-byte aligned (bits 4:0 zero)
+``place_data``             256    out   east        Write data, byte at ``place_addr`` + j in bits 8j+7:8j
+``place_byte_en``          32     out   east        Byte enables, bit j for byte j
+``place_task``             10     out   east        Task slot of the write
+``place_last``             1      out   east        Final write of the task; low whenever ``place_valid`` is low
+``place_active``           1      out   east        High when the engine can count credits and place data
+``place_credit``           1      in    east        One credit per cycle in which it is high
+=========================  =====  ====  ==========  ===================================================================
+
+Data and qualifier outputs (``place_addr``, ``place_data``, ``place_byte_en``, ``place_task``, the ``r2t_`` fields
+and ``setup_abort_task``) carry meaning only while their valid or pulse is high. Bytes of ``place_data`` whose
+enable is low carry no meaning. The control outputs (the three ready outputs, ``rx_active``, ``place_active``,
+``place_valid``, ``place_last``, ``r2t_valid`` and ``setup_abort_done``) are known from the first edge that
+samples ``rst_n`` low.
+
+Handshakes
+----------
+
+The ``rx_hdr_``, ``rx_data_``, ``setup_`` and ``r2t_`` channels are valid/ready channels.
+
+- A transfer takes place at a rising edge at which valid and ready are both high.
+- Once the sender raises valid, it keeps valid high and the data unchanged until the transfer. The only exception
+  is a reset, described under Reset.
+- Ready may rise and fall in any cycle, whether or not valid is high. The engine's ready outputs do not depend on
+  the valid inputs in the same cycle, and its ``r2t_valid`` does not depend on ``r2t_ready``.
+- The engine may hold a ready output low for any number of cycles. It does so while the logic behind it cannot
+  take a transfer, and always from the first edge that samples ``rst_n`` low until the sweep ends.
+
+Placement has no ready. The engine writes only against credit that the buffer manager has given it (see
+Placement). ``setup_abort_done`` is a pulse without handshake and must always be taken.
+
+Below, edge n is a rising edge of ``clk`` and cycle n is the clock period that begins at edge n.
+
+Setup channel
+-------------
+
+One packet is carried by each ``setup_`` transfer. Bits not listed are ignored.
+
+Common fields:
+
+=========  =======================================================================================
+Bits       Field
+=========  =======================================================================================
+1:0        Kind: 0 new write task, 1 R2T SNACK, 2 configuration, 3 reserved (the packet is dropped)
+3:2        Configuration op (kind 2 only): 0 task abort, 1 register write, 2 and 3 reserved (dropped)
+13:4       Task slot
+29:14      Tag, which becomes TTT bits 25:10
+45:30      Connection
+77:46      ITT
+=========  =======================================================================================
+
+New write task (kind 0):
+
+=========  =======================================================================================
+Bits       Field
+=========  =======================================================================================
+109:78     Expected data transfer length (EDTL), bytes
+161:110    Buffer base, address bits 63:12
+185:162    FirstBurstLength
+209:186    MaxBurstLength
+225:210    MaxOutstandingR2T. The engine takes 0 as 1 and values above 63 as 63
+226        InitialR2T (1 = Yes)
+227        ImmediateData (1 = Yes)
+251:228    Immediate data length, bytes (0 when ImmediateData is No)
+255:252    Reserved, zero
+=========  =======================================================================================
+
+R2T SNACK (kind 1) uses the task slot and tag, and bits 93:78 hold the R2TSN to reissue (BegRun, with RunLength
+1).
+
+Task abort (kind 2, op 0) uses the task slot, the connection and the ITT. The tag is not checked.
+
+Register write (kind 2, op 1) takes the register address from bits 85:78 and the value from bits 117:86.
+
+Configuration register
+~~~~~~~~~~~~~~~~~~~~~~
+
+The register can be written and not read. A write to any other address is ignored.
+
+=========  ============  =====  ===================  ======================================================
+Address    Register      Bit    Reset value          Meaning
+=========  ============  =====  ===================  ======================================================
+0x00       ``control``   0      1                    ``recovery_enable``. 0 for sessions at
+                                                     ErrorRecoveryLevel 0: a gap only drops the PDU
+0x00       ``control``   31:1   none (not stored)    Ignored
+=========  ============  =====  ===================  ======================================================
+
+A register write applies to every PDU whose header is taken at the edge of the write's ``setup_`` transfer or
+later. A PDU whose header was taken earlier may see either value.
+
+Task slots and tags
+~~~~~~~~~~~~~~~~~~~
+
+A task is named by its slot (0 to 1,023) and its 16-bit tag, and its TTT is ``{6'b0, tag, slot}``. The value
+``0xFFFFFFFF`` marks unsolicited data and can never be a TTT, because its top six bits are not zero. A slot is
+free after reset, after the write with ``place_last`` for its task has been seen, and after
+``setup_abort_done`` for it.
+
+Header and payload channels
+---------------------------
+
+- ``rx_hdr_ready`` is low in the cycle after a header is taken, so headers are taken at most every second edge.
+  It is also low while the header pipeline stalls.
+- ``rx_data_ready`` is high while the payload staging buffer has room, and a beat can be taken at every edge.
+- A PDU of length L carries ceil(L / 32) beats, and ``rx_data_last`` marks the last of them. Payload byte 0 is
+  bits 7:0 of the first beat. The bytes of the last beat above the PDU's length carry no meaning.
+- Headers and payload arrive in the same PDU order. A header may arrive before or after its payload, by any
+  number of PDUs, and the engine pairs the n-th header with the n-th payload.
+- A header with length 0 carries no beats and is dropped.
+
+The ITT hash set is the XOR of the six bytes of ``{connection[15:0], ITT[31:0]}``, 8 bits. The same function of
+the setup packet's connection and ITT is used when a task is set up and when it is aborted.
+
+Lookup
+------
+
+- When the TTT is not ``0xFFFFFFFF``, task = TTT[9:0] and tag = TTT[25:10]. A TTT whose bits 31:26 are not zero
+  drops the PDU.
+- When the TTT is ``0xFFFFFFFF``, the connection and ITT are looked up in the 4-way hash table. A miss drops the
+  PDU.
+- Every drop in this section and the next is silent: the payload is discarded, nothing is placed and no R2T
+  results.
+
+Sequence check
+--------------
+
+A PDU is dropped when its task is not live, its tag differs from the task's tag (TTT path), it came with TTT
+``0xFFFFFFFF`` and the task is not in its unsolicited phase, it came with a TTT and the task is in its
+unsolicited phase, or its DataSN is 65,536 or more.
+
+Otherwise the engine compares the PDU with three values in the task's context: the expected offset E, the
+expected DataSN N and the bytes left in the current sequence B.
+
+==================  ============================================================  ===================================
+Result              Condition                                                     Action
+==================  ============================================================  ===================================
+Accepted            offset = E, DataSN = N, length <= B, and F set exactly when   Payload placed. E += length,
+                    length = B                                                    N += 1, B -= length
+Duplicate           offset < E, or offset = E and DataSN < N                      Dropped, no event
+Gap                 offset > E, or offset = E and DataSN > N, or offset = E and   Dropped, recovery as below
+                    DataSN = N with length > B or a wrong F bit
+==================  ============================================================  ===================================
+
+A PDU with F that is accepted ends the sequence:
+
+- Solicited sequence: the task's current R2TSN advances by one, N = 0, B = min(MaxBurstLength, EDTL - E), and the
+  R2T of the old R2TSN is complete (see R2T issue).
+- Unsolicited sequence: the unsolicited phase ends, the task's hash entry is removed, N = 0,
+  B = min(MaxBurstLength, EDTL - E), and the task asks for its first R2T entry.
+
+When E reaches EDTL, the task's final write carries ``place_last`` and the task stops being live.
+
+A sequence cannot hold more than 65,536 PDUs, because a PDU with DataSN 65,536 is always dropped.
+
+Task setup and the unsolicited phase
+------------------------------------
+
+A new write task makes the task live with its tag, N = 0 and the current R2TSN 0. Its parameters are stored in
+its context, and FirstBurstLength, InitialR2T and ImmediateData are used at setup only. Immediate data goes to the
+command processor and never reaches the engine, so the first expected offset is the immediate data length.
+
+The task starts in its unsolicited phase when InitialR2T is No, min(FirstBurstLength, EDTL) is larger than the
+immediate data length, and its hash set has a free way. The engine then inserts a hash entry (connection, ITT,
+slot) in the lowest free way, and sets E = immediate length and B = min(FirstBurstLength, EDTL) - immediate
+length. The task gets no R2T entry while the phase lasts.
+
+Otherwise the task starts solicited at E = immediate length, with B = min(MaxBurstLength, EDTL - E), and asks for
+R2T entries at once. When the hash set was full, the unsolicited PDUs of the task miss the hash and are dropped,
+and the same range is asked for by ordinary R2Ts.
+
+A gap during the unsolicited phase ends the phase and removes the hash entry. N = 0,
+B = min(MaxBurstLength, EDTL - E), and the task asks for an ordinary R2T entry starting at E with R2TSN 0. No
+recovery R2T is made for unsolicited data. The remaining unsolicited PDUs of the task miss the hash and are
+dropped.
+
+R2T issue
+---------
+
+The R2T scheduler holds up to ``R2T_DEPTH`` outstanding bursts (32 by default) for all tasks together. An entry is
+outstanding from the moment it is made until the sequence of its R2TSN ends.
+
+- A task wants entries while it holds fewer than its MaxOutstandingR2T (after the limits of the setup packet) and
+  its newest burst ends before EDTL.
+- A task that asks and holds entries gets a burst that starts at the end of its newest entry, with that entry's
+  R2TSN + 1. A task that holds none starts at E with its current R2TSN.
+- Every burst is min(MaxBurstLength, EDTL - offset) bytes long.
+- A task that asks when no entry is free, or that still wants more after getting one, is marked waiting. Entries
+  that become free are granted to waiting tasks round robin by slot number, one entry per grant, and a task that
+  still wants more stays waiting. A setup never waits for an entry.
+- When a sequence ends, its entry is rewritten as the task's next burst, or freed when the task wants no more.
+
+An entry is presented on ``r2t_`` once when it is made, and once more each time it is marked for reissue. Entries
+waiting to be presented go out oldest first, one per transfer, in the order in which they became waiting. R2Ts of
+one task therefore come out in the order the engine made them; the order between tasks is free.
+
+``r2t_recovery`` is 0 on an entry's first issue and 1 on every R2T presented because of a mark for reissue. When a
+mark hits an entry that is still waiting for its first issue, the entry is presented once, with
+``r2t_recovery`` = 1.
+
+Recovery
+--------
+
+A gap in a solicited sequence, with ``recovery_enable`` = 1, puts the task in recovery with N = 0 and E and B
+unchanged, and queues a recovery event with the task, tag, current R2TSN and E.
+
+- The recovery event marks the entry of that R2TSN for reissue as a recovery R2T from E to the end of its
+  sequence (length B), with the same R2TSN. Every later outstanding entry of the task is then marked for reissue
+  unchanged, in R2TSN order, because its data is dropped while the task recovers.
+- A task in recovery accepts only a PDU with offset = E and DataSN = 0. That PDU ends recovery and is then checked
+  as in the table above. Every other PDU of the task is dropped with no new event, so a gap while the task recovers
+  changes nothing.
+- An event whose tag differs from the entry's, or whose entry no longer exists, is dropped.
+
+With ``recovery_enable`` = 0, every gap, solicited or unsolicited, drops the PDU and changes nothing else. The
+task keeps E, N, B and its phase, and only the command processor can end it.
+
+Loss of the tail of a task's last outstanding sequence is not seen by the engine. The command processor's task
+timer recovers it with an R2T SNACK or an abort.
+
+R2T SNACK
+---------
+
+A SNACK is queued as an event. It marks the entry of its task and R2TSN for reissue, as the entry now stands, if
+the task holds that entry and the tag matches. Otherwise it is dropped. A SNACK does not change the task's context
+or recovery state.
+
+Abort
+-----
+
+An abort makes the task not live, frees every R2T entry of the task, clears its waiting mark and removes its hash
+entry when it has one. Writes of PDUs whose headers were taken before the abort are still placed, with credit as
+usual. After the last of them, ``setup_abort_done`` pulses for one cycle with ``setup_abort_task`` = slot. It
+pulses in a cycle later than every such write, and no write of the old task follows it. Aborts complete in the
+order of their setup transfers.
+
+An abort of a slot that is not live makes no change apart from the ``setup_abort_done`` pulse.
+
+Placement
+---------
+
+An accepted PDU of length L at offset O is written from address A = (buffer base << 12) + O, 64 bits wide.
+
+- Byte j of the PDU goes to address A + j. The writes are 32-byte aligned, at (A & ~31) + 32i for
+  i = 0 to ceil(((A mod 32) + L) / 32) - 1, and each write enables exactly the PDU's bytes within it.
+- An aligned PDU of k beats makes k writes, an unaligned one k + 1 at most.
+- The writes of a PDU come in increasing address order, and writes of different PDUs never interleave. PDUs are
+  placed in the order in which their headers were taken.
+- ``place_task`` is the task slot. ``place_last`` is high on the write that brings E to EDTL.
+- A dropped PDU's beats are discarded and take no credit.
+
+Credit
+~~~~~~
+
+- The credit counter is zero after reset. Each cycle with ``place_credit`` high and ``place_active`` high adds one
+  credit, and each write takes one. A credit and a write in the same cycle are both counted. Credit pulses while
+  ``place_active`` is low are ignored.
+- Writes never outrun credit: from the edge at which ``place_active`` rises, the number of writes never exceeds
+  the number of counted credits.
+- The counter saturates at 255. The buffer manager never has more than 255 credits out.
+- A write that waits only for credit is presented so that the buffer manager samples it no later than three edges
+  after the edge that samples the credit pulse. To sustain one write per cycle, the buffer manager's initial
+  credits must cover its own latency from a write to the returned credit, plus those three cycles.
+
+Throughput and latency
+----------------------
+
+- With PDUs whose buffer address and length are multiples of 32 bytes, credit and ``r2t_ready`` always high, and
+  no setup traffic, the engine sustains one payload beat per cycle and one header every two cycles. The workload
+  run measures both (the specification's targets of 1,000 beats and 500 headers per 1,000 cycles).
+- When the engine is otherwise idle, credit is available, and the PDU's beats are presented one per cycle from the
+  cycle in which its header is presented, a header taken at edge 0 gives its first write in cycle 9, so the buffer
+  manager samples it at edge 10 at the latest. This holds on the TTT path and on the hash path.
+
+Reset
+-----
+
+``rst_n`` is synchronous and active low. Its minimum length is one cycle, that is, one rising edge that samples it
+low. There is one clock and every flop, clock gate and handshake in the block is cleared by that one edge and the
+one after it.
+
+- At the first edge that samples ``rst_n`` low, ``rx_hdr_ready``, ``rx_data_ready``, ``setup_ready``,
+  ``rx_active``, ``place_active``, ``place_valid``, ``place_last``, ``r2t_valid`` and ``setup_abort_done`` go low.
+- The rest of the engine enters reset at the next edge, so no port takes a transfer while the logic behind it is
+  in reset. A transfer whose handshake is sampled at the first low edge is taken, then lost with the rest of the
+  engine's state.
+- Every clock gate is held open while reset acts, so gated registers reset too.
+- All in-flight work is lost: tasks, hash entries, R2T entries, events, staged payload, queued writes and credit.
+  Every task slot is free afterwards.
+
+The sweep
+~~~~~~~~~
+
+The memories hold no reset state. After ``rst_n`` rises, the engine writes zero to all 256 rows of the context and
+hash banks, in 256 cycles. At the end of the sweep ``rx_active``, ``place_active`` and the three ready outputs rise
+at the same edge, no earlier than 256 and no later than 260 edges after the first edge that samples ``rst_n`` high.
+A ready can still be low after that for its own back-pressure. A valid presented during reset or the sweep waits,
+and is taken normally once its ready rises. A reset during the sweep starts it again.
+
+Neighbours at a reset
+~~~~~~~~~~~~~~~~~~~~~
+
+A reset of the engine alone leaves its neighbours running. They keep the protocol across it as follows.
+
+- Receive engine: when ``rx_active`` falls, every header taken up to and including that edge is lost with its
+  payload. The receive engine discards the rest of those PDUs' payload, and restarts both channels at the first
+  PDU whose header was not taken: its header and its first payload beat, even when some of its beats were taken
+  before the reset.
+- Buffer manager: when ``place_active`` falls, it takes back all its credits. When ``place_active`` rises, it
+  returns its initial credits.
+- Command processor: it treats every task that it had set up as lost, and may use every slot again once
+  ``setup_ready`` rises.
+- Transmit PDU builder: an R2T whose handshake is sampled at the first low edge counts as sent. ``r2t_valid`` then
+  falls without a transfer.
+
+Scan
+----
+
+``scan_en``, ``scan_in[15:0]`` and ``scan_out[15:0]`` are ports of the RTL, where ``scan_out`` is tied low. The
+flow replaces the flops with scan flops and stitches 16 chains, one from each ``scan_in`` bit to the same
+``scan_out`` bit. The scan flops have only an inverted output, so each chain inverts its data once per flop.
+
+=========  ==========  ===============  =========================================================
+Mode       ``clk``     ``scan_en``      Use
+=========  ==========  ===============  =========================================================
+func       1.111 ns    0                Normal operation
+shift      10 ns       1                Shift through the chains; every clock gate is open
+capture    1.111 ns    0                One at-speed capture
+=========  ==========  ===============  =========================================================
+
+Reset is synchronous, so ``rst_n`` has no effect while ``scan_en`` is high. The SRAM macros are not on the chains.
+
+Requests that meet
+------------------
+
+The header pipeline handles data headers and three operations in one order: a new task, an abort, and the grant
+of an R2T entry to a waiting task. A new task or abort is ordered before a header when its ``setup_`` transfer is
+at an earlier edge than the header's, and after it otherwise, so a header taken at the same edge goes first. Every
+item then sees the effect of every item ordered before it. Grants are ordered with headers in a way that is free.
+
+=============================================  ====================================================================
+Case                                           Outcome
+=============================================  ====================================================================
+Two headers of one task two cycles apart       Checked in order. The second is checked against the context left by
+                                               the first, exactly as if they were far apart
+New task and a header of the same task         The header sees the task when the setup transfer is at an earlier
+                                               edge. Unsolicited data one cycle after its setup finds the new hash
+                                               entry
+Abort and a header of the same task            A header taken at the same edge or earlier is checked and placed as
+                                               usual, and ``setup_abort_done`` waits for its writes. A header taken
+                                               later is dropped
+Grant and a header of the same task            Order free. Both orders give the same R2Ts in the same order
+Grant and an abort of the same task            The task holds no entry and no waiting mark after the abort, in
+                                               either order
+Hash insert and lookup of the same set         A lookup of a header taken after the insert's setup transfer finds
+                                               the entry; one taken at the same edge or earlier does not
+Two inserts to one set                         New tasks enter the pipeline one at a time, so the second sees the
+                                               first's entry and takes the next free way. With no free way the
+                                               second task starts solicited
+Removal and an insert to one set               A way freed by a removal that is still in the pipeline when the new
+                                               task reads the set may be seen as taken (order free); the task then
+                                               takes another free way or starts solicited
+Removal and a later lookup                     A lookup of a header taken after the PDU or abort that removes the
+                                               entry misses, or hits a task that has left its unsolicited phase;
+                                               either way the PDU is dropped
+SNACK and the completion of the same R2T       Order free. If the sequence ends first, the SNACK is dropped.
+                                               Otherwise the R2T is reissued and its duplicate data later dropped
+SNACK and an abort of the same task            Order free. The R2T is reissued or not, and any data for it is
+                                               dropped because the task is not live
+SNACK or gap event and slot reuse              An event of the old task has the old tag and is dropped
+Gap while the task recovers                    The PDU is dropped with no new event
+Abort with PDUs in flight                      As above. Headers taken later, and their payload, are dropped. An
+                                               R2T already presented on ``r2t_`` is still sent; its data is dropped
+Same-bank context read and write-back          The read waits; only latency changes
+Credit returned in the cycle of a write        Both counted
+Register write and headers in flight           Headers taken before the write may see either value
+Reset in mid-transfer                          As under Reset. No partial write: a write is one cycle, and
+                                               ``place_valid`` is low from the first low edge
+=============================================  ====================================================================
+
+Preconditions on the neighbours
+-------------------------------
+
+The engine does not check these. A bench drives only traffic that meets them.
+
+Command processor:
+
+- A new task names a free slot, and a slot's tag differs from the tag of its previous use.
+- EDTL is larger than the immediate data length, MaxBurstLength and FirstBurstLength are at least 512, and the
+  task needs at most 65,536 R2Ts, so its R2TSN fits 16 bits.
+- A task's setup transfer comes before the transfer of its first Data-Out header, unsolicited data included.
+- An abort carries the task's slot, connection and ITT as set up, and is sent at most once for each use of a slot.
+- A slot is used again only after ``place_last`` for its task or ``setup_abort_done`` for it.
+
+Receive engine:
+
+- Headers and payload keep PDU order, the beat count matches each header's length, and digests are checked.
+- Each channel is presented on its own. The receive engine never waits for a beat to be taken before presenting
+  a header, nor the other way round.
+- It delivers all the payload of every header taken, unless ``rx_active`` falls.
+
+Buffer manager:
+
+- It takes every write. It returns its initial credits, at most 255, when ``place_active`` rises, and one credit
+  for each write afterwards.
+
+Transmit PDU builder: none beyond the handshake. The engine keeps working while ``r2t_ready`` is low, but new
+entries are not issued.
