@@ -1,7 +1,3 @@
-# PROTOCOL MODELS
-# Run outside CI with "make -C model model". Each checker is generated for four
-# threads and must finish within five minutes.
-
 BUILD ?= ../build/model
 MODELS := messages pipeline
 
@@ -10,11 +6,14 @@ MODELS := messages pipeline
 
 model: $(MODELS)
 
+# CHECK
+# A checker that runs past five minutes fails, and its model must be cut down.
 $(MODELS): %: $(BUILD)/%
-	timeout 300 $(BUILD)/$* > $(BUILD)/$*.log 2>&1 || { tail -n 60 $(BUILD)/$*.log; exit 1; }
+	timeout 300 $(BUILD)/$* > $(BUILD)/$*.log 2>&1 || { grep -A2 "error trace for" $(BUILD)/$*.log; tail -n 8 $(BUILD)/$*.log; exit 1; }
 	grep -q "No error found" $(BUILD)/$*.log
 	grep -E "states, [0-9]+ rules fired" $(BUILD)/$*.log
 
+# BUILD
 $(BUILD)/%: $(BUILD)/%.c
 	cc -O2 -mcx16 -o $@ $< -lpthread
 
