@@ -21,7 +21,7 @@ the test or run that covers it.
      - Critical
      - Command FIFO of 32 PDUs between S6 and placement. The head waits for its beats and holds until its last
        beat is placed. A full FIFO stalls S6.
-     - ``+test=long_pdus``, ``model/pipeline.m``
+     - ``+test=long_pdus``, ``+test=backpressure``
    * - R2
      - An abort written after a header of the same task read its context is undone by that header's write-back,
        and its payload goes to a released buffer. Unsolicited data right after its setup misses the pending hash
@@ -29,7 +29,7 @@ the test or run that covers it.
      - Critical
      - One context writer, S6. Setup, abort and grants are pipeline operations reaching later items through the
        S6 and S7 bypasses. S2 merges hash inserts in flight. Events carry the tag.
-     - ``+test=abort``, ``+test=unsolicited``, ``model/pipeline.m``
+     - ``+test=abort``, ``+test=unsolicited``, ``+test=recovery``, ``model/pipeline.m``, ``model/messages.m``
    * - R3
      - Two connections use the same ITT in one set. The lookup picks the wrong task, whose offset and DataSN also
        match, and data lands in the wrong buffer.
@@ -92,7 +92,7 @@ the test or run that covers it.
      - Critical
      - The abort pushes a marker into the command FIFO, and ``setup_abort_done`` pulses when it leaves the head.
        A slot is reused only after that pulse.
-     - ``+test=abort``
+     - ``+test=abort``, ``model/messages.m``
    * - Case 2
      - InitialR2T=No and MaxOutstandingR2T 1, and an unsolicited PDU is lost. No R2T entry covers the unsolicited
        range, so recovery cannot make an R2T and the task stalls.
@@ -124,4 +124,4 @@ the test or run that covers it.
        and the old task's unsolicited data reaches the new buffer.
      - Critical
      - The abort removes the entry at the set of its connection and ITT and the way held in the context.
-     - ``+test=abort``, ``model/pipeline.m``
+     - ``+test=abort``, ``model/pipeline.m``, ``model/messages.m``

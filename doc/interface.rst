@@ -147,15 +147,19 @@ Task slots and tags
 ~~~~~~~~~~~~~~~~~~~
 
 A task is named by its slot (0 to 1,023) and its 16-bit tag, and its TTT is ``{6'b0, tag, slot}``. The value
-``0xFFFFFFFF`` marks unsolicited data and can never be a TTT, because its top six bits are not zero. A slot is
-free after reset, after the write with ``place_last`` for its task has been seen, and after
-``setup_abort_done`` for it.
+``0xFFFFFFFF`` marks unsolicited data and can never be a TTT, because its top six bits are not zero. The command
+processor picks the slot and the tag, under the rules of Preconditions on the neighbours.
+
+A slot is free after reset, after ``setup_abort_done`` for it, and after the write with ``place_last`` for its
+task has been seen when no abort has been sent for the task. Once an abort has been sent, the slot is free only at
+``setup_abort_done``, even when ``place_last`` for the task came first.
 
 Header and payload channels
 ---------------------------
 
 - ``rx_hdr_ready`` is low in the cycle after a header is taken, so headers are taken at most every second edge.
-  It is also low while the header pipeline stalls.
+  It is also low while the header pipeline stalls. A header or operation enters the pipeline only when the item
+  ahead of it has moved on from the first stage, so after a hold ``rx_hdr_ready`` stays low until it has.
 - ``rx_data_ready`` is high while the payload staging buffer has room, and a beat can be taken at every edge.
 - A PDU of length L carries ceil(L / 32) beats, and ``rx_data_last`` marks the last of them. Payload byte 0 is
   bits 7:0 of the first beat. The bytes of the last beat above the PDU's length carry no meaning.
@@ -242,15 +246,21 @@ outstanding from the moment it is made until the sequence of its R2TSN ends.
 - A task that asks when no entry is free, or that still wants more after getting one, is marked waiting. Entries
   that become free are granted to waiting tasks round robin by slot number, one entry per grant, and a task that
   still wants more stays waiting. A setup never waits for an entry.
-- When a sequence ends, its entry is rewritten as the task's next burst, or freed when the task wants no more.
+- When a sequence ends, its entry is rewritten as the task's next burst, or freed when the task wants no more. A
+  rewritten entry counts as newly made. It becomes the task's newest entry and takes a new age.
 
-An entry is presented on ``r2t_`` once when it is made, and once more each time it is marked for reissue. Entries
-waiting to be presented go out oldest first, one per transfer, in the order in which they became waiting. R2Ts of
-one task therefore come out in the order the engine made them; the order between tasks is free.
+An entry is presented on ``r2t_`` once when it is made. It counts as presented from the edge at which its R2T
+appears on ``r2t_`` with ``r2t_valid`` high, and the R2T then stays there until it is taken. A mark for reissue
+(SNACK or gap event) makes an entry that has been presented wait to be presented again. A mark that reaches an
+entry that is still waiting, for its first presentation or for a reissue, adds no presentation.
 
-``r2t_recovery`` is 0 on an entry's first issue and 1 on every R2T presented because of a mark for reissue. When a
-mark hits an entry that is still waiting for its first issue, the entry is presented once, with
-``r2t_recovery`` = 1.
+Entries waiting to be presented go out one per transfer, oldest first by the age at which each was made or last
+rewritten. A mark for reissue keeps the entry's age. A task's entries are made in R2TSN order, so the R2Ts of one
+task that wait together come out in R2TSN order, first issues and reissues alike, and a recovery R2T goes out
+ahead of the reissues of the task's later R2Ts. The order between tasks is free.
+
+``r2t_recovery`` is 0 on an entry's first presentation and 1 on every presentation caused by a mark. An entry
+marked before its first presentation is therefore presented once, with ``r2t_recovery`` = 0.
 
 Recovery
 --------
@@ -258,13 +268,15 @@ Recovery
 A gap in a solicited sequence, with ``recovery_enable`` = 1, puts the task in recovery with N = 0 and E and B
 unchanged, and queues a recovery event with the task, tag, current R2TSN and E.
 
-- The recovery event marks the entry of that R2TSN for reissue as a recovery R2T from E to the end of its
-  sequence (length B), with the same R2TSN. Every later outstanding entry of the task is then marked for reissue
-  unchanged, in R2TSN order, because its data is dropped while the task recovers.
+- The recovery event makes the entry of that R2TSN, when the task still holds it, a recovery R2T from E to the
+  end of its sequence (length B) with the same R2TSN, and marks it for reissue.
+- It also marks for reissue, unchanged, every presented entry of the task with a higher R2TSN, because their data
+  is dropped while the task recovers. It does so even when the entry of its own R2TSN no longer exists, for
+  example because a SNACK resend ended recovery and completed that sequence before the event was taken.
+- A recovery event is dropped only when its tag differs from the tag of the task's entries.
 - A task in recovery accepts only a PDU with offset = E and DataSN = 0. That PDU ends recovery and is then checked
   as in the table above. Every other PDU of the task is dropped with no new event, so a gap while the task recovers
   changes nothing.
-- An event whose tag differs from the entry's, or whose entry no longer exists, is dropped.
 
 With ``recovery_enable`` = 0, every gap, solicited or unsolicited, drops the PDU and changes nothing else. The
 task keeps E, N, B and its phase, and only the command processor can end it.
@@ -276,8 +288,8 @@ R2T SNACK
 ---------
 
 A SNACK is queued as an event. It marks the entry of its task and R2TSN for reissue, as the entry now stands, if
-the task holds that entry and the tag matches. Otherwise it is dropped. A SNACK does not change the task's context
-or recovery state.
+the task holds that entry and the tag matches. Otherwise it is dropped. A SNACK for an entry that has not yet been
+presented changes nothing (see R2T issue). A SNACK does not change the task's context or recovery state.
 
 Abort
 -----
@@ -288,7 +300,11 @@ usual. After the last of them, ``setup_abort_done`` pulses for one cycle with ``
 pulses in a cycle later than every such write, and no write of the old task follows it. Aborts complete in the
 order of their setup transfers.
 
-An abort of a slot that is not live makes no change apart from the ``setup_abort_done`` pulse.
+An abort of a slot that is not live makes no change apart from the ``setup_abort_done`` pulse. This includes a
+task that completed while the abort was on its way. Its final write with ``place_last`` is placed first, and the
+slot is free only at ``setup_abort_done`` (see Task slots and tags).
+
+An abort removes only its own task's hash entry, never an entry of another task.
 
 Placement
 ---------
@@ -362,8 +378,8 @@ A reset of the engine alone leaves its neighbours running. They keep the protoco
   before the reset.
 - Buffer manager: when ``place_active`` falls, it takes back all its credits. When ``place_active`` rises, it
   returns its initial credits.
-- Command processor: it treats every task that it had set up as lost, and may use every slot again once
-  ``setup_ready`` rises.
+- Command processor: it treats every task that it had set up as lost, and may use every slot again, with any
+  tag, once ``setup_ready`` rises. No event survives the reset.
 - Transmit PDU builder: an R2T whose handshake is sampled at the first low edge counts as sent. ``r2t_valid`` then
   falls without a transfer.
 
@@ -411,9 +427,15 @@ Hash insert and lookup of the same set         A lookup of a header taken after 
 Two inserts to one set                         New tasks enter the pipeline one at a time, so the second sees the
                                                first's entry and takes the next free way. With no free way the
                                                second task starts solicited
-Removal and an insert to one set               A way freed by a removal that is still in the pipeline when the new
-                                               task reads the set may be seen as taken (order free); the task then
-                                               takes another free way or starts solicited
+Removal and an insert to one set               A new task may see a way as still taken while the item that frees it
+                                               is in the pipeline: the PDU that ends or breaks another task's
+                                               unsolicited sequence, or an abort. The task then takes another free
+                                               way, or starts solicited when none is free. Order free. A setup
+                                               transferred after the first write of the PDU that ends the sequence,
+                                               or after the abort's ``setup_abort_done``, sees the way free
+Abort right behind its task's unsolicited end  The abort may clear the way that the PDU has just freed. No insert
+                                               can come between two adjacent items, so the way is still free and
+                                               no entry of another task changes
 Removal and a later lookup                     A lookup of a header taken after the PDU or abort that removes the
                                                entry misses, or hits a task that has left its unsolicited phase;
                                                either way the PDU is dropped
@@ -421,7 +443,19 @@ SNACK and the completion of the same R2T       Order free. If the sequence ends 
                                                Otherwise the R2T is reissued and its duplicate data later dropped
 SNACK and an abort of the same task            Order free. The R2T is reissued or not, and any data for it is
                                                dropped because the task is not live
-SNACK or gap event and slot reuse              An event of the old task has the old tag and is dropped
+SNACK and the first issue of the same R2T      A SNACK transferred after the R2T was presented reissues it, unless
+                                               its sequence has ended. For one transferred earlier the order is
+                                               free: either the R2T is presented once with ``r2t_recovery`` = 0,
+                                               or it is presented and then reissued with ``r2t_recovery`` = 1
+Gap event and a resend that ends recovery      Order free for the gap's own R2T. If the resend completes the
+                                               sequence first, no recovery R2T is made. Otherwise one is made and
+                                               its data is later dropped as a duplicate. Every later R2T of the
+                                               task that has been presented is reissued in either order
+SNACK or gap event and slot reuse              An event of an earlier use of the slot carries an older tag and is
+                                               dropped, because each use takes the next tag
+Abort and ``place_last`` of the same task      The final write with ``place_last`` is placed, then
+                                               ``setup_abort_done`` pulses. The slot is free only at
+                                               ``setup_abort_done``
 Gap while the task recovers                    The PDU is dropped with no new event
 Abort with PDUs in flight                      As above. Headers taken later, and their payload, are dropped. An
                                                R2T already presented on ``r2t_`` is still sent; its data is dropped
@@ -439,12 +473,18 @@ The engine does not check these. A bench drives only traffic that meets them.
 
 Command processor:
 
-- A new task names a free slot, and a slot's tag differs from the tag of its previous use.
+- A new task names a free slot, as Task slots and tags defines it.
+- Each use of a slot takes the tag of its previous use plus one, modulo 65,536. A tag that differs only from the
+  previous use is not enough, because a gap event or SNACK of the use before that may still be queued, carry the
+  same tag and act on the new task.
 - EDTL is larger than the immediate data length, MaxBurstLength and FirstBurstLength are at least 512, and the
   task needs at most 65,536 R2Ts, so its R2TSN fits 16 bits.
 - A task's setup transfer comes before the transfer of its first Data-Out header, unsolicited data included.
+- A new task's setup transfer comes only after ``rx_hdr_`` has taken every Data-Out header that the receive
+  engine got on that connection before the task's command. Otherwise an unsolicited PDU of an earlier task with
+  the same connection and ITT, such as an aborted one, finds the new task's hash entry, matches its expected
+  offset and DataSN, and is placed in the new task's buffer. The engine cannot tell the two apart.
 - An abort carries the task's slot, connection and ITT as set up, and is sent at most once for each use of a slot.
-- A slot is used again only after ``place_last`` for its task or ``setup_abort_done`` for it.
 
 Receive engine:
 
@@ -458,5 +498,5 @@ Buffer manager:
 - It takes every write. It returns its initial credits, at most 255, when ``place_active`` rises, and one credit
   for each write afterwards.
 
-Transmit PDU builder: none beyond the handshake. The engine keeps working while ``r2t_ready`` is low, but new
-entries are not issued.
+Transmit PDU builder: none beyond the handshake. The engine keeps working while ``r2t_ready`` is low. The R2T on
+``r2t_`` waits for its transfer, and no other entry is presented meanwhile.

@@ -101,7 +101,7 @@ Pipeline model
 
 The model holds the context table, the hash set, S1 to S7 with one item per stage, and the port. Items are data
 headers with a TTT or unsolicited, and the new-task, abort and grant operations in header slots. It has only the
-stalls and bypasses that the Data-Out engine specification names:
+stalls and bypasses that the Data-Out engine design specification names:
 
 - the port takes an item into S1 only when S1 is empty and no hold is on
 - the S1 hash read holds one cycle when S6 writes the hash, and the S3 context read holds one cycle when S6 writes
@@ -170,22 +170,22 @@ in the model. ``tests/cases/`` holds each as a directed test.
    * - An R2T SNACK for an R2TSN whose entry was not yet presented made its first R2T go out with
        ``r2t_recovery`` = 1
      - A mark for reissue applies only to an entry that has been presented. An entry waiting for its first issue
-       is presented once with ``r2t_recovery`` = 0. Data-Out engine specification, R2T issue
+       is presented once with ``r2t_recovery`` = 0. Data-Out engine interface, R2T issue
      - ``snack_before_first_issue.txt``
    * - An abort sent while the task's final write was in the command FIFO. The slot was freed at ``place_last``,
        and ``setup_abort_done`` then came for a slot already in use again
-     - After an abort is sent, the slot is free only at ``setup_abort_done``. Data-Out engine specification, Task
+     - After an abort is sent, the slot is free only at ``setup_abort_done``. Data-Out engine interface, Task
        slots and tags
      - ``abort_racing_place_last.txt``
    * - A slot used with tags 0, 1 and 0 again. A gap event of the first use, still queued, acted on the third use
        and issued an R2T above MaxBurstLength
-     - Each use of a slot takes the next tag, modulo 65,536. Data-Out engine specification, Preconditions on the
+     - Each use of a slot takes the next tag, modulo 65,536. Data-Out engine interface, Preconditions on the
        neighbours
      - ``slot_tag_recurrence.txt``
    * - A SNACK resend ended recovery and completed the sequence before its gap event was taken. The event was
        dropped, and the later R2T, whose data had been dropped during recovery, was never reissued
      - A gap event reissues every presented entry of the task from its R2TSN on, even when the named sequence has
-       completed. Data-Out engine specification, Recovery
+       completed. Data-Out engine interface, Recovery
      - ``gap_event_after_resend.txt``
    * - An unsolicited PDU of an aborted task, still in the receive path, was taken after the setup of a new task
        with the same connection and ITT and placed in the new task's buffer
@@ -193,23 +193,23 @@ in the model. ``tests/cases/`` holds each as a directed test.
        engine specification, Preconditions on the neighbours
      - ``stale_unsolicited_same_itt.txt``
    * - A completed entry rewritten as R2TSN 2 kept its age and went out before R2TSN 1
-     - A rewritten entry becomes the newest. Data-Out engine specification, R2T issue
+     - A rewritten entry becomes the newest. Data-Out engine interface, R2T issue
      - ``rewrite_takes_newest_age.txt``
    * - With entries issued in the order they became waiting, a SNACK reissue of R2TSN 2 went out before the
        recovery R2T of R2TSN 1. Its data was dropped during recovery and never asked for again
      - Entries go out oldest first by the time they were made or rewritten, and a mark keeps the entry's place.
-       Data-Out engine specification, R2T issue
+       Data-Out engine interface, R2T issue
      - ``reissue_keeps_entry_age.txt``
    * - With the port counting two cycles from the last header, a header followed an item held in S1 one stage
        behind it
-     - The port takes an item only into an empty S1. Data-Out engine specification, Header and payload channels
+     - The port takes an item only into an empty S1. Data-Out engine interface, Header and payload channels
      - ``header_spacing_after_hold.txt``
    * - A setup two stages behind the PDU that ended another task's unsolicited sequence saw that way as taken and
        chose another way than a one-at-a-time order gives
      - The setup may see such a way as taken and then takes another free way or starts solicited. The outcome is
-       free. Data-Out engine specification, Requests that meet
+       free. Data-Out engine interface, Requests that meet
      - ``setup_way_freed_just_ahead.txt``
    * - An abort two stages behind the end of its task's unsolicited sequence removed the already freed way again
      - A removal of a way that is already free is allowed, since no insert can come between two adjacent items.
-       Data-Out engine specification, Abort
+       Data-Out engine interface, Abort
      - ``abort_after_unsolicited_end.txt``

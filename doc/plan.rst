@@ -54,8 +54,9 @@ Unit                 Function
                      the new context, and at S6 the write-back, placement command, scheduler request, gap event
                      and hash write.
 ``r2t_scheduler``    ``R2T_DEPTH`` entries of about 150 bits (task, tag, ITT, R2TSN, offset, length, EDTL,
-                     MaxBurstLength, MaxOutstandingR2T, state), an age matrix for oldest-first issue, the
-                     1,024-bit waiting vector with round-robin grants, and the ``r2t_`` output registers.
+                     MaxBurstLength, MaxOutstandingR2T, state), an age matrix for oldest-first issue by the time
+                     each entry was made or rewritten, the 1,024-bit waiting vector with round-robin grants, and
+                     the ``r2t_`` output registers.
 ``recovery``         The event queue of gap events and SNACKs (128 entries), drained into reissue requests to the
                      scheduler.
 ``staging``          Payload FIFO of 128 beats in two 64x256 banks, written two beats at a time in one phase and
@@ -68,8 +69,9 @@ Unit                 Function
 Header pipeline
 ---------------
 
-An item is a data header or an operation. Items enter S1 at most every second cycle. Cycle n begins at edge n, and
-a header taken at edge 0 is in S0 in cycle 0.
+An item is a data header or an operation. An item enters S1 only when S1 is empty and S2 does not hold, so items
+stay at least two stages apart, also after a hold, and enter at most every second cycle. Cycle n begins at edge n,
+and a header taken at edge 0 is in S0 in cycle 0.
 
 =====  ===================  ========================================================================================
 Stage  Unit                 Work
@@ -90,7 +92,8 @@ S8     ``placement``        Rotate and merge into the output register, so ``plac
 
 Stalls:
 
-- the two-cycle header spacing, and a slot taken by an operation;
+- an S1 that is not yet empty or an S2 that holds, which keeps the next item out of S1, and a slot taken by an
+  operation;
 - a hash read that meets a hash write from S6 (the read is made again one cycle later);
 - the context read launch at S2, held while more than one item is between S3 and S5 or while a write-back goes to
   the same bank at that edge;
@@ -106,6 +109,12 @@ item ahead. Because of the launch rule, at most one item ahead of a launching re
 the read reaches S5 that item is in S6 or is the last to have left it. S5 therefore takes the context from the S6
 register or the S7 bypass register when the task matches, newest first. S2 likewise merges the pending insert and
 the removals in flight into the way compare. These are the only bypasses.
+
+A data item decides in S5 that it ends or breaks its task's unsolicited sequence, so S2 sees that removal only
+once the item is in S6. A new task right behind it may therefore find the freed way still taken. It then takes
+another free way or starts solicited, an outcome that the Data-Out engine interface leaves free (Requests that
+meet). An abort right behind it may clear the freed way a second time. That is harmless, because no insert can
+come between two adjacent items.
 
 Slot order. A new task or abort goes ahead of the S0 header when its setup transfer was taken before the header
 arrived. A grant and a header alternate when both want slots.
