@@ -190,7 +190,7 @@ in the model. ``tests/cases/`` holds each as a directed test.
    * - An unsolicited PDU of an aborted task, still in the receive path, was taken after the setup of a new task
        with the same connection and ITT and placed in the new task's buffer
      - A setup is taken after every Data-Out header that came before its command on that connection. Data-Out
-       engine specification, Preconditions on the neighbours
+       engine interface, Preconditions on the neighbours
      - ``stale_unsolicited_same_itt.txt``
    * - A completed entry rewritten as R2TSN 2 kept its age and went out before R2TSN 1
      - A rewritten entry becomes the newest. Data-Out engine interface, R2T issue
