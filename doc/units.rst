@@ -26,8 +26,8 @@ Units
    stalled.
 
 ``seq_check``
-   Owns S5 and S6. S5 forwards the newest context from the S6 and S7 registers, checks the PDU or applies the
-   operation and forms the new context. S6 is the only context writer and sends the placement command, the
+   Owns S5 and S6. S5 forwards the newest context written by the items in the S6 and S7 registers, checks the PDU
+   or applies the operation and forms the new context. S6 is the only context writer and sends the placement command, the
    scheduler request, the gap event and the hash write.
 
 ``r2t_scheduler``
@@ -46,8 +46,10 @@ Units
 Header pipeline
 ---------------
 
-An item is a data header or an operation. Items enter S1 at most every second cycle, and a header taken into S0
-at clock edge 0 gives its first placement write in cycle 9 when nothing stalls.
+An item is a data header or an operation. An item enters S1 only when S1 is empty and S2 does not hold, so items
+enter at most every second cycle and two items are always at least two stages apart. A header taken into S0 at
+clock edge 0 presents its placement command in cycle 6 and gives its first placement write in cycle 9 when
+nothing stalls.
 
 =====  ====================  =====================================================================================
 Stage  Unit                  Work
@@ -87,7 +89,10 @@ valid for one cycle only.
 
 The launch rule leaves at most one item ahead of a launching read that has not yet entered S6. When that read
 reaches S5, the item is in S6 or is the last to have left it, so the S6 and S7 bypass registers cover every write
-that the read missed. A read and a write of the same bank never meet at one edge.
+that the read missed. A read and a write of the same bank never meet at one edge. S5 takes the context from the S6
+register when it holds the same task and its item writes the context, else from the S7 register under the same
+condition, else from the S4 register. A grant and a header without a task write no context and are not
+forwarded. A data header with a task always writes its context back, changed or not.
 
 Operations
 ~~~~~~~~~~
@@ -120,7 +125,8 @@ Bits    Field
 ======  ==========
 
 - The insert way is the lowest way that is not valid in the read set. A new task is taken into a slot only after
-  the insert of the previous new task has been written, so no insert is in flight when the set is read.
+  the insert of the previous new task has been written, so no insert is in flight when the set is read. A way
+  whose removal is still in S3 to S6 is seen as taken.
 - From S2 until the insert is written, ``task_lookup`` keeps it as the pending insert. A lookup that matches the
   pending insert's connection and ITT finds its task.
 - A removal is known at S6. A lookup whose hit is at the set and way of the removal in S6, or of the removal in the
@@ -214,9 +220,9 @@ Signal                               Direction    Meaning
 ``header_final``
 ``header_set[7:0]``                  to lookup    Hash set, computed ahead of the port flop
 ``header_take``                      to ingress   The header in S0 enters S1 at this edge. Combinational
-``header_hold``                      to ingress   The pipeline takes no header in this cycle, because S1 is full or
-                                                  was filled at the last edge or an operation has the slot. Ingress
-                                                  keeps ``rx_hdr_ready`` low in the next cycle
+``header_hold``                      to ingress   The pipeline takes no header in this cycle, because S1 is full,
+                                                  S2 holds or an operation has the slot. Ingress keeps
+                                                  ``rx_hdr_ready`` low in the next cycle
 ===================================  ===========  ====================================================================
 
 Payload side
@@ -393,15 +399,23 @@ Recovery hands each event to the scheduler, which holds the entries and does the
 Signal                    Meaning
 ========================  =====================================================================================
 ``reissue_valid``
-``reissue_kind``          0 gap: reissue the entry of (task, R2TSN) as a recovery R2T from ``reissue_offset`` to
-                          the entry's end, then every later entry of the task in R2TSN order. 1 SNACK: reissue
-                          the entry of (task, R2TSN) as it stands
+``reissue_kind``          0 gap, 1 SNACK
 ``reissue_task[9:0]``
-``reissue_tag[15:0]``     The event is dropped when it differs from the entry's tag
+``reissue_tag[15:0]``     Compared with the tag of the task's entries
 ``reissue_r2tsn[15:0]``
-``reissue_offset[31:0]``  Gap only
+``reissue_offset[31:0]``  Gap only: the expected offset, start of the recovery R2T
 ``reissue_ready``         Scheduler to recovery, registered
 ========================  =====================================================================================
+
+- Gap: the entry of (task, R2TSN), when held, takes the range from ``reissue_offset`` to its end. Then that entry
+  and every later entry of the task (R2TSN greater) are marked for reissue in R2TSN order. The later entries are
+  marked even when the gap's own entry is no longer held, because its sequence may have completed meanwhile.
+- SNACK: the entry of (task, R2TSN), when held, is marked for reissue as it stands.
+- A mark applies only to an entry that has already been issued. An entry still waiting for its first issue keeps
+  that ordinary issue (``r2t_recovery`` = 0), so the initiator never sees a recovery R2T for an R2TSN it has not
+  been sent.
+- An event whose tag differs from the tag of the task's entries is dropped, and so is an event that finds no entry
+  to change.
 
 R2T output
 ~~~~~~~~~~
