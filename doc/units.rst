@@ -350,8 +350,8 @@ Signal                           Meaning
 ``schedule_task[9:0]``
 ``schedule_tag[15:0]``
 ``schedule_itt[31:0]``           Ask only
-``schedule_edtl[31:0]``          Ask only
-``schedule_burst[23:0]``         MaxBurstLength, ask only
+``schedule_edtl[31:0]``          Ask and complete. Entries do not store it, so a rewrite takes it from here
+``schedule_burst[23:0]``         MaxBurstLength, ask and complete
 ``schedule_outstanding[5:0]``    MaxOutstandingR2T, 1 to 63, ask only
 ``schedule_offset[31:0]``        Ask: start offset of a first burst (the context's expected offset)
 ``schedule_r2tsn[15:0]``         Ask: R2TSN of a first burst. Complete: R2TSN of the completed sequence

@@ -117,8 +117,6 @@ module r2t_scheduler #(
   logic [9:0]           entry_task   [R2T_DEPTH];
   logic [15:0]          entry_tag    [R2T_DEPTH];
   logic [31:0]          entry_itt    [R2T_DEPTH];
-  logic [31:0]          entry_edtl   [R2T_DEPTH];
-  logic [23:0]          entry_burst  [R2T_DEPTH];
   logic [31:0]          entry_offset [R2T_DEPTH];
   logic [23:0]          entry_length [R2T_DEPTH];
   logic [15:0]          entry_r2tsn  [R2T_DEPTH];
@@ -176,8 +174,6 @@ module r2t_scheduler #(
   logic [31:0]          selected_offset;
   logic [23:0]          selected_length;
   logic [15:0]          newest_r2tsn;
-  logic [31:0]          task_edtl;
-  logic [23:0]          task_burst;
 
   // DECIDE STAGE
   logic                 decide_valid;
@@ -186,8 +182,6 @@ module r2t_scheduler #(
   logic [9:0]           decide_task;
   logic [15:0]          decide_tag;
   logic [31:0]          decide_itt;
-  logic [31:0]          decide_edtl;
-  logic [23:0]          decide_burst;
   logic [R2T_DEPTH-1:0] decide_match;
   logic [R2T_DEPTH-1:0] decide_exact;
   logic [5:0]           decide_count;
@@ -379,19 +373,14 @@ module r2t_scheduler #(
   assign newest_match = match & entry_newest;
   assign field_select = (request_kind == KIND_GAP) ? exact : newest_match;
 
-  // Every entry of a task holds the same EDTL and MaxBurstLength, so an OR over all of them selects it.
   always_comb begin
     selected_offset = 32'd0;
     selected_length = 24'd0;
     newest_r2tsn    = 16'd0;
-    task_edtl       = 32'd0;
-    task_burst      = 24'd0;
     for (int e = 0; e < R2T_DEPTH; e++) begin
       selected_offset = selected_offset | ({32{field_select[e]}} & entry_offset[e]);
       selected_length = selected_length | ({24{field_select[e]}} & entry_length[e]);
       newest_r2tsn    = newest_r2tsn | ({16{newest_match[e]}} & entry_r2tsn[e]);
-      task_edtl       = task_edtl | ({32{match[e]}} & entry_edtl[e]);
-      task_burst      = task_burst | ({24{match[e]}} & entry_burst[e]);
     end
   end
 
@@ -419,8 +408,8 @@ module r2t_scheduler #(
     search_r2tsn        <= request_r2tsn;
     search_offset       <= request_offset;
     search_itt          <= request_itt;
-    search_edtl         <= (request_kind == KIND_ASK) ? request_edtl : task_edtl;
-    search_burst        <= (request_kind == KIND_ASK) ? request_burst : task_burst;
+    search_edtl         <= request_edtl;
+    search_burst        <= request_burst;
     search_outstanding  <= request_outstanding;
     search_match        <= match;
     search_exact        <= exact;
@@ -488,8 +477,6 @@ module r2t_scheduler #(
     decide_task       <= search_task;
     decide_tag        <= search_tag;
     decide_itt        <= search_itt;
-    decide_edtl       <= search_edtl;
-    decide_burst      <= search_burst;
     decide_match      <= search_match;
     decide_exact      <= search_exact;
     decide_count      <= match_count;
@@ -568,8 +555,6 @@ module r2t_scheduler #(
     logic [9:0]  task_slot;
     logic [15:0] tag;
     logic [31:0] itt;
-    logic [31:0] edtl;
-    logic [23:0] burst;
     logic [31:0] offset;
     logic [23:0] length;
     logic [15:0] r2tsn;
@@ -585,8 +570,6 @@ module r2t_scheduler #(
       task_slot <= decide_task;
       tag       <= decide_tag;
       itt       <= decide_itt;
-      edtl      <= decide_edtl;
-      burst     <= decide_burst;
     end
 
     clock_gate dynamic_gate (
@@ -605,8 +588,6 @@ module r2t_scheduler #(
     assign entry_task[e]   = task_slot;
     assign entry_tag[e]    = tag;
     assign entry_itt[e]    = itt;
-    assign entry_edtl[e]   = edtl;
-    assign entry_burst[e]  = burst;
     assign entry_offset[e] = offset;
     assign entry_length[e] = length;
     assign entry_r2tsn[e]  = r2tsn;
