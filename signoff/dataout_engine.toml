@@ -50,3 +50,5 @@ reason = "the flow swaps flops for scan flops and stitches 16 chains after place
 # POWER
 [power]
 workload = "test=workload"
+from_ns = "steady_start_ns"
+to_ns = "steady_end_ns"
