@@ -1,0 +1,169 @@
+Clocking
+========
+
+``dataout_engine`` has one clock, ``clk``, which enters at a pin on M7 at the north-east corner of the
+block. It runs at 1.111 ns in the functional and capture modes and at 10 ns in scan shift. The clock
+reaches about 12,900 flops, the clock gates in front of the gated registers, and 18 SRAM clock pins:
+one on each of the eight context macros, the four hash ways and the two staging macros, and a read
+and a write clock on each of the two event queue macros.
+
+The tree is built by the flow's clock tree step with two hooks of our own, ``flow/cts_pre.tcl`` before
+the tree builder and ``flow/cts_post.tcl`` after it. The routed tree is held to the specification's
+limits on insertion delay and skew, and to two rules of the plan that the design review's clock
+findings rest on:
+
+===================================================  ==========  ===============
+Figure                                               Limit       Source
+===================================================  ==========  ===============
+Insertion delay from the clock pin                   350 ps      Specification
+Skew over all flops and SRAM clock pins              80 ps       Specification
+Offset of any flop from the flops' mean arrival      35 ps       Plan
+Offset of any SRAM clock pin from the flops' mean    15 ps       Plan
+===================================================  ==========  ===============
+
+Tree as built
+-------------
+
+Before the tree
+~~~~~~~~~~~~~~~
+
+- Every SRAM clock pin on the clock port's net is taken off it. Left on, the tree builder would give
+  the SRAMs a macro tree of their own and clock them well ahead of the flops that capture their read
+  data.
+- The clock wire estimate is set to the mean of M6 and M7 (about 12 ohm/um and 0.16 fF/um), where the
+  long clock wires run, in place of the platform's clock value of 51 ohm/um.
+- Every clock gate is swapped for its SLVT twin, and the tree builder takes only SLVT buffers
+  (``CTS_BUF_LIST``). With RVT clock cells the route to the far context bank would take about 440 ps.
+- The trunk is a chain of SLVT ``BUFx16f`` buffers from the clock pin to the core centre: one at the
+  pin and one every 120 um after it, on the straight line to the centre. Every sink moves to the last
+  trunk net. The trunk nets get twice the usual spacing, the rule that the tree builder gives its own
+  root nets, and the trunk is ``dont_touch``, so that repair leaves it as placed.
+
+The tree builder
+~~~~~~~~~~~~~~~~
+
+The tree builder skips every net that has a single sink, so it leaves the trunk alone and builds the
+tree from the last trunk net. It traces the clock through the clock gates and builds a tree for every
+clock-gate output net as part of the same clock, so each gated branch is balanced against the
+ungated ones. Where the ungated branch is the faster, it inserts delay buffers at its root.
+
+After the tree
+~~~~~~~~~~~~~~
+
+- Each SRAM clock pin gets an SLVT ``BUFx12f`` of its own, placed beside the pin. The pin's 25 fF
+  stays off the tree, so the flops on the net that takes the buffer keep their arrival.
+- The buffer joins a net of the register tree that is reached from the trunk without a clock gate.
+  A first try on the nearest such net shows the delay that the buffer and the pin add. Up to seven
+  more nets are then tried, each the one whose arrival best makes up for the delay seen on the last
+  try, and the try with the smallest offset from the flops' mean is kept. Both choices count 0.2 ps
+  for each um between the buffer and the nearest cell on the net, because a long tap loads the net
+  and the tree below it. The arrivals are the late ones of the slower corner with the placement's
+  wire estimate, and only the net under trial is estimated again. The flow log gives one line per
+  SRAM clock pin with its net, distance and offset.
+- The SDC is read again with ``clock_tree_built`` set. The port budgets count from the mean clock
+  arrival at the registers, which exists only now. The flow has unset ``SDC_FILE`` by this step, so
+  the hook reads the path from ``CTS_SDC_FILE``.
+- Setup and hold are repaired at both corners, and the design is legalized again.
+
+Routing
+~~~~~~~
+
+Clock nets are routed on M5 to M7 (``MIN_CLK_ROUTING_LAYER``). The flow stores the layer range in the
+database at the floorplan, so the setting must be in place from that stage on. The router has no
+layer range for a single net, so the trunk shares the tree's range. Its long horizontal run then
+lies on M6 and its vertical run on M5, the lower of the two vertical layers in the range. Putting
+that run on M7 would take the whole tree's range up to M6 and M7, which the plan does not want.
+
+Settings
+~~~~~~~~
+
+The hooks need these lines in the flow configuration:
+
+================================  ============================================================
+Setting                           Value
+================================  ============================================================
+``PRE_CTS_TCL``                   ``flow/cts_pre.tcl``
+``POST_CTS_TCL``                  ``flow/cts_post.tcl``
+``SKIP_CTS_REPAIR_TIMING``        1, since repair runs in ``cts_post.tcl`` after the SDC
+``CTS_SDC_FILE``                  the SDC
+``CTS_BUF_LIST``                  SLVT buffers only
+``MIN_CLK_ROUTING_LAYER``         M5
+================================  ============================================================
+
+Measurement
+-----------
+
+Scripts
+~~~~~~~
+
+Each script prints one line per figure with its limit and PASS or FAIL, and a last line with the
+verdict. It exits non-zero on a miss, and also when it can't read its input or a section of its
+report is empty.
+
+================================  ==============================================================  =====================
+Script                            Figures                                                         Limit
+================================  ==============================================================  =====================
+``scripts/clock_report.tcl``      The four clock figures above, at the slow and the fast corner   as above
+``scripts/cell_mix.tcl``          Hold-buffer share of the cell area                              under 10%
+                                  SLVT share of the cells                                         at most 28%
+                                  Utilization, cells, taps and macros over the core               at most 54%
+                                  Cells                                                           at most 100,000
+``scripts/scan_shift_sim.py``     Flops off the scan chains, and a pattern shifted through
+                                  every chain                                                     0, every bit right
+``scripts/xcheck_sim.py``         Control outputs unknown after reset                             none
+================================  ==============================================================  =====================
+
+The two Tcl scripts run in ``openroad -exit -no_init`` and take their inputs from the environment:
+``REPORT_ODB`` and ``REPORT_SDC``, and ``REPORT_SPEF_SLOW`` and ``REPORT_SPEF_FAST`` for extracted
+parasitics. The Python scripts take the netlist as their argument, and ``--help`` lists the rest.
+
+Clock arrivals
+~~~~~~~~~~~~~~
+
+``clock_report.tcl`` measures each corner in an openroad session of its own, with that corner's
+Liberty only, so that no arrival mixes the two. Without a SPEF it estimates the wires from the
+placement, with the clock wires at the M6 and M7 values that the tree was built with, and says so. The arrival at a pin is the late arrival of the rising edge, with the SDC's
+derates. Clock gates are not sinks, and the SRAM clock pins are found by their Liberty clock
+attribute, so a pin that has lost its net fails the report.
+
+The clock arrival report lists every SRAM clock pin against its capturing flops, which are the flops
+that its read data reaches through logic. For each pin it gives the pin's arrival, the number of
+capturing flops, their earliest, mean and latest arrival, and the pin's arrival less their mean.
+With ``REPORT_ARRIVALS`` set it also writes every pin and capturing flop pair, with both arrivals and
+the difference, to that file with the corner's name appended.
+
+Cell mix
+~~~~~~~~
+
+``cell_mix.tcl`` counts every standard cell other than fill, decap and tap cells. Hold repair names
+its buffers ``hold`` and a number, and the hold-buffer share is their area over the cell area. SLVT
+cells are those whose master ends in ``_SL``. The outline is sized for 54% at RTL freeze, so the
+routed database must not exceed it.
+
+Scan shift
+~~~~~~~~~~
+
+``scan_shift_sim.py`` reads the chain order from the netlist itself. From each ``scan_in`` bit it
+follows the net through buffers and inverters to exactly one scan flop's ``SI`` pin, and from that
+flop's ``QN`` on, until it reaches a ``scan_out`` bit. A fork, a loop or a dead end fails. Each scan
+flop inverts, since the ASAP7 scan flops have only ``QN``, and so does each inverter on the way, so a
+chain inverts when the count of both is odd. Every flop must lie on a chain. Given the chain report
+that the flow writes with its placement results (``--chains``), the script also checks that each
+chain holds the same flops in the same order.
+
+The bench ``tb/scan_shift_tb.sv`` then holds ``scan_en`` high and shifts a random pattern into every
+chain at the shift period of 10 ns, and checks each bit at ``scan_out`` once it has passed the whole
+chain, 64 bits a chain by default. Unknown values count as wrong.
+
+Unknowns after reset
+~~~~~~~~~~~~~~~~~~~~
+
+``xcheck_sim.py`` runs the bench ``tb/xcheck_tb.sv`` in Icarus from an unknown state: every flop and
+SRAM word starts as X. ``rst_n`` is low for the specification's minimum of one cycle, and every
+other input is held low. Every output whose name ends in ``ready``, ``valid``, ``active`` or
+``done`` is sampled in each cycle from the first edge that samples ``rst_n`` low until 400 cycles
+after reset ends, which covers the memory sweep. One unknown sample fails.
+
+Both simulations take the standard cells from Liberty through Yosys, without delays, the clock
+gates from the testbench's clock-gate model under each gate's name, and the SRAMs from the
+testbench's models. Timing is not simulated, so the shift period only sets the pace of the bench.

@@ -1,0 +1,94 @@
+# SRAM CLOCK PINS
+# The tree builder would put the SRAMs on a macro tree of their own, clocked ahead of the flops that
+# capture their read data. Their clock pins leave the clock net here and cts_post.tcl hangs them on
+# the register tree once it is built. Only pins on the net of the clock port move, so an SRAM behind
+# a clock gate would keep its gate.
+set block [ord::get_db_block]
+set db [ord::get_db]
+set clock_port [$block findBTerm clk]
+set clock_net [$clock_port getNet]
+
+global sram_clock_pins
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne $clock_net || ![$iterm isInputSignal]} {
+      continue
+    }
+    set library_pin [get_lib_pins -quiet */[[$inst getMaster] getName]/[[$iterm getMTerm] getName]]
+    if {[llength $library_pin] == 0 || ![get_property [lindex $library_pin 0] is_clock]} {
+      continue
+    }
+    lappend sram_clock_pins [$iterm getName]
+    $iterm disconnect
+  }
+}
+puts "Clock tree: [llength $sram_clock_pins] SRAM clock pins taken off [$clock_net getName]"
+
+# CLOCK WIRES
+# The tree is estimated at the mean of M6 and M7, where its long wires run, in place of the
+# platform's clock value of 51 ohm/um.
+set_wire_rc -clock -layers {M6 M7}
+
+# CLOCK GATES
+foreach inst [$block getInsts] {
+  if {[regexp {^(ICG\w+_ASAP7_75t_)(R|L)$} [[$inst getMaster] getName] -> stem]} {
+    $inst swapMaster [$db findMaster ${stem}SL]
+  }
+}
+
+# TRUNK
+# The clock enters at the north-east corner. A chain of SLVT buffers, one at the pin and one every
+# 120 um after it, carries it to the core centre, and every sink moves to the last of them. The
+# tree builder skips nets with a single sink, so it starts below the trunk and leaves it as placed.
+# The trunk is dont_touch, so that repair leaves it alone too.
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set centre_y [expr {([$core yMin] + [$core yMax]) / 2}]
+set pin_box [[lindex [$clock_port getBPins] 0] getBBox]
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+
+set trunk_master [$db findMaster BUFx16f_ASAP7_75t_SL]
+set trunk_spacing [expr {120 * $dbu}]
+set trunk_length [expr {abs($pin_x - $centre_x) + abs($pin_y - $centre_y)}]
+set span_count [expr {max(1, int(ceil(double($trunk_length) / $trunk_spacing)))}]
+
+# Trunk nets get twice the spacing, the rule that the tree builder gives its root nets.
+create_ndr -name clock_trunk -width *1 -spacing *2
+set trunk_rule [$block findNonDefaultRule clock_trunk]
+
+set sinks [lmap iterm [$clock_net getITerms] {list [$iterm getInst] [[$iterm getMTerm] getName]}]
+set driven $clock_net
+for {set stage 0} {$stage <= $span_count} {incr stage} {
+  set fraction [expr {double($stage) / $span_count}]
+  set x [expr {int($pin_x + ($centre_x - $pin_x) * $fraction) - [$trunk_master getWidth] / 2}]
+  set y [expr {int($pin_y + ($centre_y - $pin_y) * $fraction) - [$trunk_master getHeight] / 2}]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$trunk_master getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$trunk_master getHeight])}]
+  set buffer [odb::dbInst_create $block $trunk_master clock_trunk_buffer_$stage]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set output [odb::dbNet_create $block clock_trunk_$stage]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $driven
+  [$buffer findITerm Y] connect $output
+  $buffer setDoNotTouch 1
+  if {$stage > 0} {
+    $driven setDoNotTouch 1
+    $driven setNonDefaultRule $trunk_rule
+  }
+  set driven $output
+}
+foreach sink $sinks {
+  lassign $sink inst term
+  set iterm [$inst findITerm $term]
+  $iterm disconnect
+  $iterm connect $driven
+}
+puts "Clock tree: trunk of [expr {$span_count + 1}] [$trunk_master getName] from the clock pin to the core centre,\
+[format %.0f [expr {double($trunk_length) / $dbu}]] um, [llength $sinks] sinks on [$driven getName]"
