@@ -62,7 +62,8 @@ S2     ``task_lookup``       Way compare on the hash read data, merged with the 
                              ``context_store`` loads its bank input flops with the task's row when the item may read
 S3     ``context_store``     The bank reads at the edge that ends S3
 S4     ``context_store``     Bank read data, selected by bank, into the S4 register (or the second S4 register)
-S5     ``seq_check``         Forwarding from S6 and S7, offset add, compares, new context, into the S6 register
+S5     ``seq_check``         Compares and offset arithmetic on the S4, S6 and S7 contexts, forwarding select, new
+                             context, into the S6 register
 S6     ``seq_check``         Context write (bank input flops loaded at the S5 to S6 edge), placement command,
                              scheduler request, gap event, hash write
 S7     ``placement``         Command at the FIFO head, staging read of its beats. ``seq_check`` keeps the last
@@ -93,6 +94,17 @@ that the read missed. A read and a write of the same bank never meet at one edge
 register when it holds the same task and its item writes the context, else from the S7 register under the same
 condition, else from the S4 register. A grant and a header without a task write no context and are not
 forwarded. A data header with a task always writes its context back, changed or not.
+
+``seq_check`` makes this choice one stage early and keeps it in a register, so that the task compare is not part
+of S5:
+
+- At the edge that loads the S4 register, ``check_next_task`` is the task of the item that enters. The choice is
+  made from the S6 and S7 registers as they stand after that edge, that is, with the item that leaves S5 at the
+  same edge already in S6, and the S6 item already in S7 when S6 moves on.
+- An item holds in S5 only while S6 holds. Neither bypass register changes then, so the choice is kept, and it
+  stays right until the item leaves S5. This also covers an item that comes from the second S4 register.
+- S5 runs the compares and the remaining-length arithmetic on all three candidate contexts at once, and the
+  registered choice selects their results together with the context itself.
 
 Operations
 ~~~~~~~~~~
@@ -303,6 +315,7 @@ Signal                     Direction   Meaning
 ``check_task[9:0]``        to check
 ``check_item[119:0]``      to check
 ``check_context[255:0]``   to check    Context as read; zero when the item did not read
+``check_next_task[9:0]``   to check    Task of the item that enters the S4 register at this edge, when one does
 ``check_advance``          to store    The S5 item enters S6 at this edge. When the item writes, the bank input
                                        flops take the write at this edge
 ``write_context[255:0]``   to store    The S6 context register, wired to the write data of every context macro

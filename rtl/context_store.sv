@@ -19,6 +19,7 @@ module context_store (
   output logic [9:0]   check_task,
   output logic [119:0] check_item,
   output logic [255:0] check_context,
+  output logic [9:0]   check_next_task,
   input  logic         check_advance,
   input  logic [255:0] write_context
 );
@@ -222,5 +223,7 @@ module context_store (
   assign check_task    = front_task;
   assign check_item    = front_item;
   assign check_context = front_context;
+
+  assign check_next_task = front_from_back ? back_task : s4_task;
 
 endmodule

@@ -133,6 +133,7 @@ module dataout_engine #(
   logic [9:0]   check_task;
   logic [119:0] check_item;
   logic [255:0] check_context;
+  logic [9:0]   check_next_task;
   logic         check_advance;
   logic [255:0] write_context;
 
@@ -370,6 +371,7 @@ module dataout_engine #(
     .check_task      (check_task),
     .check_item      (check_item),
     .check_context   (check_context),
+    .check_next_task (check_next_task),
     .check_advance   (check_advance),
     .write_context   (write_context)
   );
@@ -382,6 +384,7 @@ module dataout_engine #(
     .check_task           (check_task),
     .check_item           (check_item),
     .check_context        (check_context),
+    .check_next_task      (check_next_task),
     .check_advance        (check_advance),
     .write_context        (write_context),
     .new_task_itt         (new_task_itt),

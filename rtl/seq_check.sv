@@ -8,6 +8,7 @@ module seq_check (
   input  logic [9:0]   check_task,
   input  logic [119:0] check_item,
   input  logic [255:0] check_context,
+  input  logic [9:0]   check_next_task,
   output logic         check_advance,
   output logic [255:0] write_context,
 
@@ -120,24 +121,101 @@ module seq_check (
   logic [255:0] s7_context;
 
   // S5 FORWARDING
-  // Only items that write the context are forwarded, the newer S6 register first.
-  logic         from_s6;
-  logic         from_s7;
+  // Only items that write the context are forwarded, the newer S6 register first. The selects are decided at
+  // the edge that loads the S4 register, from the S6 and S7 registers as they stand after that edge. An item
+  // holds in S5 only while S6 holds, and then neither S6 nor S7 changes, so its selects stay right.
+  logic       forward;
+  logic       next_same_as_check;
+  logic       next_same_as_s6;
+  logic       next_same_as_s7;
+  logic       select_s6_next;
+  logic       select_s7_next;
+  logic [2:0] source_select;
+
+  assign forward            = item_found & (item_kind != KIND_GRANT);
+  assign next_same_as_check = check_next_task == check_task;
+  assign next_same_as_s6    = check_next_task == s6_task;
+  assign next_same_as_s7    = check_next_task == s7_task;
+
+  assign select_s6_next = check_advance
+                        ? (forward & next_same_as_check)
+                        : (s6_valid & s6_forward & ~s6_fire & next_same_as_s6);
+
+  assign select_s7_next = ~select_s6_next
+                        & (s6_fire ? (s6_forward & next_same_as_s6) : (s7_valid & next_same_as_s7));
+
+  // One-hot select, bit 0 for the S6 register, bit 1 for S7 and bit 2 for the S4 read data
+  always_ff @(posedge clk) begin
+    if (!check_valid || check_advance) begin
+      source_select <= {~select_s6_next & ~select_s7_next, select_s7_next, select_s6_next};
+    end
+  end
+
+  // CANDIDATE CHECKS
+  // The compares and the remaining-length arithmetic run on all three candidate contexts at once and the selects
+  // pick their results, so the forwarding mux comes after them rather than before.
+  logic [255:0] candidate [3];
+  logic [2:0]   candidate_tag_equal;
+  logic [2:0]   candidate_offset_equal;
+  logic [2:0]   candidate_offset_below;
+  logic [2:0]   candidate_datasn_equal;
+  logic [2:0]   candidate_datasn_below;
+  logic [2:0]   candidate_length_ends;
+  logic [2:0]   candidate_length_fits;
+  logic [2:0]   candidate_task_done;
+  logic [23:0]  candidate_burst_next [3];
+
+  assign candidate[0] = s6_context;
+  assign candidate[1] = s7_context;
+  assign candidate[2] = check_context;
+
+  for (genvar source = 0; source < 3; source++) begin : g_candidate
+    logic [15:0] field_tag;
+    logic [31:0] field_edtl;
+    logic [23:0] field_burst;
+    logic [31:0] field_expected;
+    logic [15:0] field_datasn;
+    logic [23:0] field_left;
+    logic [31:0] remaining;
+
+    assign field_tag      = candidate[source][20:5];
+    assign field_edtl     = candidate[source][52:21];
+    assign field_burst    = candidate[source][128:105];
+    assign field_expected = candidate[source][166:135];
+    assign field_datasn   = candidate[source][182:167];
+    assign field_left     = candidate[source][206:183];
+
+    assign remaining = field_edtl - field_expected - {8'd0, item_length};
+
+    assign candidate_tag_equal[source]    = field_tag == item_tag;
+    assign candidate_offset_equal[source] = item_offset == field_expected;
+    assign candidate_offset_below[source] = item_offset < field_expected;
+    assign candidate_datasn_equal[source] = item_datasn[15:0] == field_datasn;
+    assign candidate_datasn_below[source] = item_datasn[15:0] < field_datasn;
+    assign candidate_length_ends[source]  = item_length == field_left;
+    assign candidate_length_fits[source]  = item_length <= field_left;
+    assign candidate_task_done[source]    = remaining == 32'd0;
+    assign candidate_burst_next[source]   = (remaining < {8'd0, field_burst}) ? remaining[23:0] : field_burst;
+  end
+
+  // FORWARDING MUX
   logic [255:0] current;
+  logic [23:0]  burst_next;
 
-  assign from_s6 = s6_valid & s6_forward & (s6_task == check_task);
-  assign from_s7 = s7_valid & (s7_task == check_task) & ~from_s6;
-
-  assign current = ({256{from_s6}} & s6_context)
-                 | ({256{from_s7}} & s7_context)
-                 | ({256{~from_s6 & ~from_s7}} & check_context);
+  always_comb begin
+    current    = 256'd0;
+    burst_next = 24'd0;
+    for (int source = 0; source < 3; source++) begin
+      current    = current | ({256{source_select[source]}} & candidate[source]);
+      burst_next = burst_next | ({24{source_select[source]}} & candidate_burst_next[source]);
+    end
+  end
 
   // CONTEXT FIELDS
   logic        live;
   logic        unsolicited;
   logic        recovering;
   logic [1:0]  way;
-  logic [15:0] tag;
   logic [31:0] edtl;
   logic [51:0] base;
   logic [23:0] burst;
@@ -150,7 +228,6 @@ module seq_check (
   assign unsolicited     = current[1];
   assign recovering      = current[2];
   assign way             = current[4:3];
-  assign tag             = current[20:5];
   assign edtl            = current[52:21];
   assign base            = current[104:53];
   assign burst           = current[128:105];
@@ -160,6 +237,7 @@ module seq_check (
   assign r2tsn           = current[254:239];
 
   // PDU CHECK
+  logic tag_equal;
   logic offset_equal;
   logic offset_below;
   logic datasn_equal;
@@ -172,18 +250,19 @@ module seq_check (
   logic accepted;
   logic gapped;
 
-  assign offset_equal = item_offset == expected;
-  assign offset_below = item_offset < expected;
-  assign datasn_equal = item_datasn[15:0] == datasn_expected;
-  assign datasn_below = item_datasn[15:0] < datasn_expected;
-  assign length_ends  = item_length == left;
-  assign length_fits  = item_length <= left;
+  assign tag_equal    = |(source_select & candidate_tag_equal);
+  assign offset_equal = |(source_select & candidate_offset_equal);
+  assign offset_below = |(source_select & candidate_offset_below);
+  assign datasn_equal = |(source_select & candidate_datasn_equal);
+  assign datasn_below = |(source_select & candidate_datasn_below);
+  assign length_ends  = |(source_select & candidate_length_ends);
+  assign length_fits  = |(source_select & candidate_length_fits);
 
   // A task in recovery lets through only the first PDU of the recovery sequence.
   assign eligible = (item_kind == KIND_DATA)
                   & item_found
                   & live
-                  & (item_hashed ? unsolicited : (~unsolicited & (tag == item_tag)))
+                  & (item_hashed ? unsolicited : (~unsolicited & tag_equal))
                   & (item_datasn[31:16] == 16'd0)
                   & (item_length != 24'd0)
                   & (~recovering | (offset_equal & (item_datasn[15:0] == 16'd0)));
@@ -195,20 +274,16 @@ module seq_check (
 
   // NEXT OFFSET
   logic [31:0] expected_next;
-  logic [31:0] remaining_next;
   logic [31:0] remaining_now;
-  logic [23:0] burst_next;
   logic [23:0] burst_now;
   logic        task_done;
   logic [51:0] address_page;
 
-  assign expected_next  = expected + {8'd0, item_length};
-  assign remaining_next = edtl - expected - {8'd0, item_length};
-  assign remaining_now  = edtl - expected;
-  assign burst_next     = (remaining_next < {8'd0, burst}) ? remaining_next[23:0] : burst;
-  assign burst_now      = (remaining_now < {8'd0, burst}) ? remaining_now[23:0] : burst;
-  assign task_done      = remaining_next == 32'd0;
-  assign address_page   = base + {32'd0, item_offset[31:12]};
+  assign expected_next = expected + {8'd0, item_length};
+  assign remaining_now = edtl - expected;
+  assign burst_now     = (remaining_now < {8'd0, burst}) ? remaining_now[23:0] : burst;
+  assign task_done     = |(source_select & candidate_task_done);
+  assign address_page  = base + {32'd0, item_offset[31:12]};
 
   // NEW CONTEXT
   logic [255:0] data_context;
@@ -351,7 +426,7 @@ module seq_check (
 
   always_ff @(posedge s6_clock) begin
     s6_task          <= check_task;
-    s6_forward       <= item_found & (item_kind != KIND_GRANT);
+    s6_forward       <= forward;
     s6_command_kind  <= command_kind_next;
     s6_address       <= {address_page, item_offset[11:0]};
     s6_length        <= item_length;
