@@ -1444,7 +1444,7 @@ module dataout_engine_tb;
   task automatic wait_on_port(int slot, int limit = 2000);
     longint start;
     start = cycle;
-    while (!(r2t_valid && int'(r2t_ttt[9:0]) == slot)) begin
+    while (!(r2t_valid && !r2t_ready && int'(r2t_ttt[9:0]) == slot)) begin
       step();
       if (cycle - start > limit)
         fail($sformatf("no R2T of task %0d reached r2t_ within %0d cycles", slot, limit));
@@ -1455,6 +1455,97 @@ module dataout_engine_tb;
     while (headers_taken[slot] < count)
       step();
   endtask
+
+  task automatic wait_log(int count, int limit = 2000);
+    longint start;
+    start = cycle;
+    while (r2t_log.size() < count) begin
+      step();
+      if (cycle - start > limit)
+        fail($sformatf("%0d R2Ts taken within %0d cycles, expected %0d", r2t_log.size(), limit, count));
+    end
+  endtask
+
+  // The R2Ts taken from log position from on are the R2Ts of these tasks, in this order.
+  function automatic void expect_order(string what, int from, int slots[$], int sn, bit recovery);
+    foreach (slots[i]) begin
+      if (r2t_log[from + i].slot != slots[i] || r2t_log[from + i].sn != sn || r2t_log[from + i].recovery != recovery)
+        fail($sformatf("%s: R2T %0d is task %0d R2TSN %0d r2t_recovery %0d, expected task %0d R2TSN %0d r2t_recovery %0d",
+                       what, i, r2t_log[from + i].slot, r2t_log[from + i].sn, r2t_log[from + i].recovery, slots[i], sn,
+                       recovery));
+    end
+  endfunction
+
+  // Entry order of an age pass over entries 0 to count - 1. The zigzag paths through an even number of
+  // points hold every pair of points once as neighbours. Passes 0 to half - 1 follow them and the other
+  // passes follow them reversed, so every entry is rewritten directly after every other in some pass. With
+  // an odd count the extra point is skipped, and every pair of real entries still meets as neighbours.
+  function automatic void zigzag(int pass, int count, ref int path[$]);
+    int points;
+    int half;
+    int first;
+    int distance;
+    int entry;
+    points = count + count % 2;
+    half = points / 2;
+    first = pass % half;
+    path.delete();
+    for (int position = 0; position < points; position++) begin
+      distance = (pass < half) ? position : points - 1 - position;
+      entry = (distance % 2 == 1) ? first + (distance + 1) / 2 : first - distance / 2;
+      entry = (entry + points) % points;
+      if (entry < count)
+        path.push_back(entry);
+    end
+  endfunction
+
+  // Sets up tasks that never answer, one at a time, until one finds every entry held. That one is
+  // aborted, so the others hold every entry, in setup order when the scheduler started empty.
+  task automatic fill_entries(int first_slot, longint edtl, ref int holders[$]);
+    options_t o;
+    int slot;
+    int from;
+    longint start;
+    holders.delete();
+    forever begin
+      o = default_options();
+      o.slot = first_slot + holders.size();
+      o.edtl = edtl;
+      o.max_burst = 512;
+      o.max_outstanding = 1;
+      o.pdu_size = 512;
+      o.respond = 0;
+      from = r2t_log.size();
+      slot = start_task(o);
+      wait_setups();
+      start = cycle;
+      while (find_r2t(slot, from, 0, 0) < 0 && cycle - start < 300)
+        step();
+      if (find_r2t(slot, from, 0, 0) < 0) begin
+        abort_task(slot);
+        wait_closed(slot, 2000);
+        return;
+      end
+      holders.push_back(slot);
+      if (holders.size() > 64)
+        fail("more than 64 tasks hold R2T entries at once");
+    end
+  endtask
+
+  // Round robin by slot number: the first waiting task above the last grant, else the lowest.
+  function automatic int next_grant(int waiting[$], int last);
+    int lowest;
+    int above;
+    lowest = 1024;
+    above = 1024;
+    foreach (waiting[i]) begin
+      if (waiting[i] < lowest)
+        lowest = waiting[i];
+      if (waiting[i] > last && waiting[i] < above)
+        above = waiting[i];
+    end
+    return (above < 1024) ? above : lowest;
+  endfunction
 
   function automatic void inject(int slot, longint offset, action_e action);
     injection_t entry;
@@ -1964,7 +2055,45 @@ module dataout_engine_tb;
     int best;
     int checks;
     bit [31:0] shared_itt;
+    int count;
     bring_up(4);
+
+    // Connection 0 and ITT 0 miss in a set with no entry, and after the entry of that connection and ITT
+    // is removed, while task 0 is in its unsolicited phase and expects exactly the PDU's offset and DataSN.
+    o = default_options();
+    o.slot = 0;
+    o.conn = 16'h0003;
+    o.initial_r2t = 0;
+    o.first_burst = 2048;
+    o.edtl = 4096;
+    o.max_burst = 2048;
+    o.pdu_size = 512;
+    o.hold = 1;
+    void'(start_task(o));
+    wait_setups();
+    count = count_of(DROP_LOOKUP);
+    push_pdu(-1, UNSOLICITED_TTT, 16'h0000, 32'h0000_0000, 0, 0, 512, 0, 32'h5A5A_0001, 0);
+    while (header_queue.size() > 0)
+      step();
+    o = default_options();
+    o.conn = 16'h0000;
+    o.itt = 32'h0000_0000;
+    o.itt_given = 1;
+    o.initial_r2t = 0;
+    o.first_burst = 512;
+    o.edtl = 1024;
+    o.max_burst = 512;
+    o.pdu_size = 512;
+    slot = start_task(o);
+    wait_closed(slot);
+    push_pdu(-1, UNSOLICITED_TTT, 16'h0000, 32'h0000_0000, 0, 0, 512, 0, 32'h5A5A_0002, 0);
+    push_pdu(-1, UNSOLICITED_TTT, 16'h0000, 32'h0000_0000, 0, 0, 512, 1, 32'h5A5A_0003, 0);
+    while (header_queue.size() > 0)
+      step();
+    if (count_of(DROP_LOOKUP) != count + 3)
+      fail("bench: the PDUs of connection 0 and ITT 0 were not judged lookup misses");
+    task_hold[0] = 0;
+    wait_closed(0);
 
     // unsolicited Data-Out right behind its setup
     best = 1000;
@@ -2366,6 +2495,14 @@ module dataout_engine_tb;
     int depth;
     int descents;
     int aborted;
+    int waiting[$];
+    int groups[8] = '{0, 3, 7, 8, 15, 16, 24, 31};
+    int last_grant;
+    int granted_slot;
+    int found;
+    int pair_holder;
+    int late_waiter;
+    int late_asker;
     longint mark;
     bring_up(4);
 
@@ -2442,6 +2579,112 @@ module dataout_engine_tb;
     wait_idle();
     if (r2ts_of(newcomer) != 3)
       fail($sformatf("the task with MaxOutstandingR2T 3 got %0d R2Ts, expected 3", r2ts_of(newcomer)));
+
+    // Round robin over the whole slot range. Every entry is held by a task that never answers, so each
+    // abort of one frees one entry for the first waiting task above the last grant. Tasks wait in both
+    // halves of eight groups of 32 slots, and a task that starts waiting behind the last grant in its
+    // group must wait for the wrap.
+    fill_entries(400, 512, holders);
+    waiting.delete();
+    foreach (groups[i]) begin
+      for (int half = 0; half < 2; half++) begin
+        o = default_options();
+        o.slot = 32 * groups[i] + ((half == 0) ? 6 : 21);
+        o.edtl = 512;
+        o.max_burst = 512;
+        o.max_outstanding = 1;
+        o.respond = 0;
+        waiting.push_back(start_task(o));
+      end
+    end
+    mark = r2t_log.size();
+    wait_setups();
+    wait_cycles(50);
+    if (r2t_log.size() != mark)
+      fail("a task got an R2T while every entry was held");
+    last_grant = -1;
+    aborted = 0;
+    while (waiting.size() > 0 && aborted < holders.size()) begin
+      mark = r2t_log.size();
+      abort_task(holders[aborted]);
+      aborted++;
+      wait_log(int'(mark) + 1);
+      granted_slot = r2t_log[mark].slot;
+      if (last_grant >= 0 && granted_slot != next_grant(waiting, last_grant))
+        fail($sformatf("after a grant to task %0d the next went to task %0d, expected task %0d (round robin by slot)",
+                       last_grant, granted_slot, next_grant(waiting, last_grant)));
+      found = 0;
+      foreach (waiting[i])
+        if (waiting[i] == granted_slot)
+          found = i + 1;
+      if (found == 0)
+        fail($sformatf("a freed entry went to task %0d, which was not waiting", granted_slot));
+      waiting.delete(found - 1);
+      last_grant = granted_slot;
+      if (granted_slot % 32 == 21) begin
+        o = default_options();
+        o.slot = granted_slot - 12;
+        o.edtl = 512;
+        o.max_burst = 512;
+        o.max_outstanding = 1;
+        o.respond = 0;
+        waiting.push_back(start_task(o));
+        wait_setups();
+        wait_cycles(50);
+      end
+    end
+    for (int i = 0; i < 1024; i++)
+      if (task_open[i])
+        respond(i);
+    wait_idle();
+
+    // A task that starts waiting while a grant search runs. An abort frees two entries with one task
+    // waiting, and a new task that wants two entries is set up at a sweep of distances behind it, from a
+    // group between the last grant and the waiting task. Both entries must be used within the limit,
+    // whichever task the grant goes to.
+    fill_entries(600, 512, holders);
+    for (int k = 0; k < 2; k++) begin
+      abort_task(holders[0]);
+      wait_closed(holders.pop_front());
+    end
+    for (int distance = 0; distance < 8; distance++) begin
+      o = default_options();
+      o.slot = 700;
+      o.edtl = 1024;
+      o.max_burst = 512;
+      o.max_outstanding = 2;
+      o.respond = 0;
+      pair_holder = start_task(o);
+      wait_setups();
+      wait_r2ts(pair_holder, 2);
+      o.slot = 32 * (2 * distance + 2) + 9;
+      o.edtl = 512;
+      o.max_outstanding = 1;
+      late_waiter = start_task(o);
+      wait_setups();
+      wait_cycles(40);
+      mark = r2t_log.size();
+      abort_task(pair_holder);
+      wait_setups();
+      wait_cycles(distance);
+      o.slot = 32 * (2 * distance + 1) + 5;
+      o.edtl = 4096;
+      o.max_outstanding = 2;
+      late_asker = start_task(o);
+      wait_setups();
+      wait_cycles(1000);
+      if (r2t_log.size() - mark != 2)
+        fail($sformatf("two entries freed with task %0d waiting, task %0d set up %0d cycles behind: %0d R2Ts, expected 2",
+                       late_waiter, late_asker, distance, r2t_log.size() - mark));
+      abort_task(late_waiter);
+      abort_task(late_asker);
+      wait_closed(pair_holder);
+      wait_closed(late_waiter);
+      wait_closed(late_asker);
+    end
+    foreach (holders[k])
+      respond(holders[k]);
+    wait_idle();
     finish_run();
   endtask
 
@@ -2814,6 +3057,11 @@ module dataout_engine_tb;
   task automatic test_backpressure();
     options_t o;
     int slots[$];
+    int holders[$];
+    int order[$];
+    int path[$];
+    int passes;
+    int blocker;
     longint mark;
     int low;
     bring_up(4);
@@ -2947,6 +3195,56 @@ module dataout_engine_tb;
       fail("R2TSN 2 went out before R2TSN 1");
     task_hold[5] = 0;
     wait_closed(5);
+
+    // Oldest first between every two entries. Tasks that hold one entry each and never answer fill the
+    // empty scheduler, so they hold the entries in setup order. While r2t_ready is low, each pass ends one
+    // sequence of every task in the order of its zigzag path, and the rewritten R2Ts must follow in that
+    // order. A reissue of the pass's last task holds r2t_ meanwhile.
+    snack_timer = 0;
+    credit_delay_max = 2;
+    fill_entries(200, 512 * 64, holders);
+    passes = holders.size() + holders.size() % 2;
+    for (int pass = 0; pass < passes; pass++) begin
+      zigzag(pass, holders.size(), path);
+      order.delete();
+      foreach (path[k])
+        order.push_back(holders[path[k]]);
+      blocker = order[$];
+      r2t_block = 1;
+      send_snack(blocker, pass, task_tag[blocker]);
+      wait_on_port(blocker);
+      mark = r2t_log.size();
+      foreach (order[k])
+        send_pdu(order[k], 0, 0, 512 * pass, 512, 1);
+      while (header_queue.size() > 0 || model.expected.size() > 0)
+        step();
+      wait_cycles(20);
+      r2t_block = 0;
+      wait_log(int'(mark) + order.size() + 1);
+      if (r2t_log[mark].slot != blocker || !r2t_log[mark].recovery)
+        fail($sformatf("age pass %0d: the reissue held on r2t_ was not taken first", pass));
+      expect_order($sformatf("age pass %0d, entries rewritten in order", pass), int'(mark) + 1, order, pass + 1, 0);
+      foreach (holders[k])
+        deferred[holders[k]].delete();
+    end
+
+    // A mark keeps the entry's age, so reissues marked youngest first still go out oldest first.
+    blocker = order.pop_back();
+    r2t_block = 1;
+    send_snack(blocker, passes, task_tag[blocker]);
+    wait_on_port(blocker);
+    mark = r2t_log.size();
+    for (int k = order.size() - 1; k >= 0; k--)
+      send_snack(order[k], passes, task_tag[order[k]]);
+    wait_setups();
+    wait_cycles(400);
+    r2t_block = 0;
+    wait_log(int'(mark) + order.size() + 1);
+    expect_order("reissues marked youngest first", int'(mark) + 1, order, passes, 1);
+    foreach (holders[k])
+      abort_task(holders[k]);
+    wait_idle();
+    snack_timer = 1;
     finish_run();
   endtask
 
