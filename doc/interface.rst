@@ -257,7 +257,10 @@ entry that is still waiting, for its first presentation or for a reissue, adds n
 Entries waiting to be presented go out one per transfer, oldest first by the age at which each was made or last
 rewritten. A mark for reissue keeps the entry's age. A task's entries are made in R2TSN order, so the R2Ts of one
 task that wait together come out in R2TSN order, first issues and reissues alike, and a recovery R2T goes out
-ahead of the reissues of the task's later R2Ts. The order between tasks is free.
+ahead of the reissues of the task's later R2Ts. Between tasks the same age order holds. Where two entries are
+made within a few cycles of each other, their ages depend on pipeline timing, so that order is free.
+
+A freed entry is never left unused while a task waits for one.
 
 ``r2t_recovery`` is 0 on an entry's first presentation and 1 on every presentation caused by a mark. An entry
 marked before its first presentation is therefore presented once, with ``r2t_recovery`` = 0.
