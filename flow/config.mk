@@ -1,0 +1,71 @@
+export PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+export FLOW_DIR := $(PROJECT_DIR)/flow
+
+# DESIGN
+export DESIGN_NAME = dataout_engine
+export DESIGN_NICKNAME = dataout_engine
+export PLATFORM = asap7
+
+export VERILOG_FILES = $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+export SYNTH_HDL_FRONTEND = slang
+export R2T_DEPTH ?= 32
+export VERILOG_TOP_PARAMS = R2T_DEPTH $(R2T_DEPTH)
+export SDC_FILE = $(PROJECT_DIR)/constraints/dataout_engine.sdc
+
+# MACROS
+export MACRO_MASTERS = fakeram_256x128 fakeram_256x64 fakeregfile_128x64 fakeram7_64x256
+export ADDITIONAL_LEFS = $(foreach m,$(MACRO_MASTERS),$(PLATFORM_DIR)/lef/$(m).lef)
+export ADDITIONAL_LIBS = $(foreach m,$(MACRO_MASTERS),$(LIB_DIR)/$(m).lib)
+export GDS_ALLOW_EMPTY = fake.*
+
+# CORNERS
+# Synthesis maps at the slow corner, and every later stage times both sign-off corners.
+# The macros have a typical view only, so the same view serves both corners.
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# SYNTHESIS
+# The stock adder map (FAx1, HAxp5) gives slow carry chains at the slow corner.
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_CLOCK_PERIOD_IN_PS = 1111
+export ASAP7_USE_VT = LVT RVT SLVT
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+# The R2T scheduler's entry queue (R2T_DEPTH x about 150 bits) is built from flops on purpose.
+export SYNTH_MEMORY_MAX_BITS = 16384
+
+# FLOORPLAN
+# The core is sized by floorplan.tcl from the synthesized area, see there.
+export CORE_TARGET_UTILIZATION = 54
+export CORE_ASPECT = 1.6
+export CORE_MARGIN_UM = 2.16
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/pins.tcl
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 1.08
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# PLACEMENT
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/port_flops.tcl
+export SCAN_CHAINS = 16
+export PLACE_DENSITY = 0.50
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/global_connect.tcl
+
+# ROUTING LAYERS
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# CLOCK TREE
+# Port budgets count from the mean clock arrival, which exists only once the tree is built, so
+# timing repair waits for cts_post.tcl, which reads the SDC again. The flow unsets SDC_FILE by then.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
+export CTS_SDC_FILE = $(PROJECT_DIR)/constraints/dataout_engine.sdc
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL

@@ -1,0 +1,74 @@
+# ORFS RUNS
+# Results land in build/flow/{results,logs,reports,objects}/asap7/dataout_engine/$(FLOW_VARIANT).
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_WORK ?= $(CURDIR)/build/flow
+FLOW_VARIANT ?= base
+FLOW_CONFIG ?= $(CURDIR)/flow/config.mk
+FLOW_RESULTS = $(FLOW_WORK)/results/asap7/dataout_engine/$(FLOW_VARIANT)
+FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/dataout_engine/$(FLOW_VARIANT)
+
+# The platform sets DONT_USE_CELLS, so ours must come from the command line. Yosys maps every flop
+# to DFFHQx4, which has no scan twin, unless it is barred.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
+	NUM_CORES=8 DONT_USE_CELLS='$(FLOW_DONT_USE)' $(FLOW_ARGS)
+
+.PHONY: synth cell-report floorplan global-place place place-report check-floorplan congestion picture run ci-flow flow-clean
+
+synth:
+	$(ORFS) synth
+	$(MAKE) --no-print-directory cell-report CELL_REPORT_ODB=$(FLOW_RESULTS)/1_synth.odb
+
+floorplan: synth
+	$(ORFS) floorplan
+
+global-place: floorplan
+	$(ORFS) $(FLOW_RESULTS)/3_3_place_gp.odb
+
+place: floorplan
+	$(ORFS) place
+	$(MAKE) --no-print-directory cell-report place-report check-floorplan
+
+CELL_REPORT_ODB ?= $(FLOW_RESULTS)/3_place.odb
+
+cell-report:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/cell_report.tcl CELL_REPORT_ODB=$(CELL_REPORT_ODB) \
+	  > $(FLOW_REPORTS)/cells_$(basename $(notdir $(CELL_REPORT_ODB))).log
+	sed -n '/^unit/,/^threshold/p' $(FLOW_REPORTS)/cells_$(basename $(notdir $(CELL_REPORT_ODB))).log
+
+REPORT_ODB ?= $(FLOW_RESULTS)/3_place.odb
+REPORT_SDC ?= $(FLOW_RESULTS)/3_place.sdc
+CHECK_ODB ?= $(FLOW_RESULTS)/3_place.odb
+
+place-report:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/placed_report.tcl REPORT_ODB=$(REPORT_ODB) REPORT_SDC=$(REPORT_SDC) \
+	  > $(FLOW_REPORTS)/placed_report.log
+	grep -A12 '^==== SUMMARY' $(FLOW_REPORTS)/placed_report.log
+
+check-floorplan:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl CHECK_ODB=$(CHECK_ODB) \
+	  > $(FLOW_REPORTS)/check_floorplan.log || { grep -E '^FAIL|CHECK' $(FLOW_REPORTS)/check_floorplan.log; exit 1; }
+	grep -E '^FAIL|CHECK' $(FLOW_REPORTS)/check_floorplan.log
+
+congestion:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/congestion.tcl > $(FLOW_REPORTS)/congestion_placed.log
+	sed -n '/Final congestion report/,/^Total/p' $(FLOW_REPORTS)/congestion_placed.log
+
+PICTURE_ODB ?= $(FLOW_RESULTS)/3_place.odb
+
+picture:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/placed_boxes.tcl PICTURE_ODB=$(PICTURE_ODB) \
+	  PICTURE_BOXES=$(FLOW_REPORTS)/placed_boxes.txt > /dev/null
+	python3 flow/layout_picture.py $(FLOW_REPORTS)/placed_boxes.txt $(FLOW_REPORTS)/placed.png 900
+
+# Any OpenROAD script in the flow's environment, as RUN_SCRIPT=...
+run:
+	$(ORFS) run
+
+ci-flow:
+	bash flow/ci_place.sh
+
+flow-clean:
+	rm -rf $(FLOW_WORK)/*/asap7/dataout_engine/$(FLOW_VARIANT)
