@@ -43,14 +43,14 @@ Utilization (cells, taps and macros)   52%         52.9%
 
 The paths that the plan budgets, at placement:
 
-======================================================  ==========
-Path                                                    Slack (ps)
-======================================================  ==========
+==========================================================  ==========
+Path                                                        Slack (ps)
+==========================================================  ==========
 S5 (now from ``task_setup/packet`` into ``write_context``)  +12.6
-Hash read and way compare (to ``rx_hdr_ready``)           +19.9
-Rotator and merge into ``place_data``                     +211.1
-Farthest context bank (bank 0) read into S4               +649.6
-======================================================  ==========
+Hash read and way compare (to ``rx_hdr_ready``)             +19.9
+Rotator and merge into ``place_data``                       +211.1
+Farthest context bank (bank 0) read into S4                 +649.6
+==========================================================  ==========
 
 ``scripts/check_floorplan.tcl`` passed on the placed database: core 291.3 x 182.0 um (1.601), 16 macros in R0 or
 MY, none within 15 um of the west edge, every pin on its side, port flops within 6.7 um of their pins, 16 chains
@@ -59,3 +59,6 @@ of 950 or 951 flops.
 Unchecked: hold (before the tree the SRAM inputs miss by 14 ps, as the plan expects), the fast corner, the
 shift and capture modes, and everything after placement. The worst S5 path now starts at the new-task
 parameters that ``task_setup`` holds, so a setup operation in S5 is the next path to watch.
+
+``runs/place_s5_report.txt`` is an excerpt of the reports that ``make place`` wrote for this run, from
+``flow/placed_report.tcl``, ``scripts/check_floorplan.tcl`` and ``flow/cell_report.tcl``.
