@@ -6,13 +6,13 @@ We synthesized the whole design with the flow's settings (``make synth R2T_DEPTH
 depths, on the RTL of commit c8ff788 with the S5 change of the next commit in the working tree. Cells are
 counted by ``flow/cell_report.tcl`` on ``1_synth.odb``.
 
-=============  ================  ==============  =============
+=============  =================  ==============  =============
 ``R2T_DEPTH``  ``r2t_scheduler``  Whole design    SLVT share
-=============  ================  ==============  =============
-20             16,718            47,117          23.3%
-24             18,739            49,128          22.9%
-28             20,636            50,913          22.7%
-=============  ================  ==============  =============
+=============  =================  ==============  =============
+20             16,718             47,117          23.3%
+24             18,739             49,128          22.9%
+28             20,636             50,913          22.7%
+=============  =================  ==============  =============
 
 An entry costs about 490 cells, so 26 entries would come nearest 50,000 cells (about 50,020).
 
