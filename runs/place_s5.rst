@@ -62,3 +62,14 @@ parameters that ``task_setup`` holds, so a setup operation in S5 is the next pat
 
 ``runs/place_s5_report.txt`` is an excerpt of the reports that ``make place`` wrote for this run, from
 ``flow/placed_report.tcl``, ``scripts/check_floorplan.tcl`` and ``flow/cell_report.tcl``.
+
+The floorplan check was also run on this run's ``2_floorplan.odb``, where no standard cell is placed yet and no
+chain is stitched, and failed as it must:
+
+::
+
+  FAIL  every instance is placed (53057 unplaced)
+  FAIL  port flops within 25 um of their pins (1118 of 1183 beyond, worst 478.8 um: ...)
+  FAIL  every chain runs from scan_in to scan_out (broken: 0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15)
+  FAIL  chains hold every scan flop (0 of 15208)
+  FLOORPLAN CHECK FAILED: 4
