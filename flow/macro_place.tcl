@@ -51,11 +51,10 @@ foreach {group count} [list context 8 hash 4 events 2 staging 2] {
 
 # CHANNELS
 # The west channel holds the ingress port flops under the 430 rx_ pins. A context pair's channel
-# carries 534 pins north, a hash pair's 278 and the event queue's 420 (of them 128 tied masks).
+# carries 534 pins north and a hash pair's 278.
 set ingress_channel 15.0
 set context_channel 12.0
 set hash_channel 12.0
-set event_channel 10.0
 
 # SOUTH EDGE
 # Context banks 0 to 3 from the west channel eastwards, pairs back to back.
@@ -85,9 +84,15 @@ foreach {west east} $hash {
 }
 set hash_east $x
 
-# The event queue starts at 55% of the width, so the setup port flops have the span between the
-# hash ways and it, and the R2T scheduler the north-east beyond it.
-set x [expr {$core_left + 0.55 * ($core_right - $core_left)}]
+# The event queue starts near 55% of the width, so the setup port flops have the span between the
+# hash ways and it, and the R2T scheduler the north-east beyond it. Its macros are narrower than
+# the 10.8 um pitch of the M9 straps in pdn.tcl (1.6 um wide, VSS centred 2.7 um and VDD 8.1 um
+# into each pitch from the core's west edge), and a macro that no M9 strap of each supply crosses
+# is left off the grid. Each macro therefore starts 1.2 um into a pitch, so that it covers one
+# strap of each supply, and the pair spans two pitches.
+set supply_pitch 10.8
+set x [expr {$core_left + $supply_pitch * round(0.55 * ($core_right - $core_left) / $supply_pitch) + 1.2}]
+set event_channel [expr {2 * $supply_pitch - [macro_width [lindex $events 0]]}]
 set y [expr {$core_top - [macro_height [lindex $events 0]] - $track_pitch}]
 place_pair {*}$events $x $y $event_channel
 
