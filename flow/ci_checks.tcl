@@ -1,15 +1,12 @@
-# CI CHECKS ON THE GLOBAL PLACEMENT
-# Reads the committed SDC afresh on the placed netlist, so that a constraint matching nothing shows
-# as an STA warning between the markers, and lists unconstrained endpoints with check_setup.
-# ci_place.sh fails on either. Macro legality and supply connection are checked here and
-# printed as FAIL lines. The cells are legalized in this session only, for check_placement and
-# check_power_grid, and the result is written for the floorplan check.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(CI_ODB)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
+# CONSTRAINTS
+# The committed SDC is read afresh, so that a name matching nothing shows as an STA warning between
+# the markers. ci_place.sh fails on that and on anything that check_setup prints.
 puts "CI SDC BEGIN"
 read_sdc $::env(CI_SDC)
 puts "CI SDC END"
@@ -90,6 +87,8 @@ if {$unconnected > 0} {
 }
 
 # LEGAL PLACEMENT AND GRID
+# The cells are legalized in this session only, for check_placement and check_power_grid, and the
+# result is written for the floorplan check.
 detailed_placement
 if {[catch {check_placement -verbose} result]} {
   fail "check_placement: $result"

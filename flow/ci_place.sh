@@ -1,6 +1,4 @@
 #!/usr/bin/env bash
-# Synthesis through global placement, then the CI checks. Fails on an unconstrained endpoint, a
-# constraint that matches nothing, an illegal macro, an unconnected supply or a floorplan target.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 

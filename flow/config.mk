@@ -38,7 +38,8 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 export SYNTH_MEMORY_MAX_BITS = 16384
 
 # FLOORPLAN
-# The core is sized by floorplan.tcl from the synthesized area, see there.
+# The core is sized by floorplan.tcl from the synthesized area, see there. At RTL freeze the measured
+# outline is fixed here as CORE_SIZE = WIDTHxHEIGHT in um.
 export CORE_TARGET_UTILIZATION = 54
 export CORE_ASPECT = 1.6
 export CORE_MARGIN_UM = 2.16

@@ -1,4 +1,3 @@
-"""Draws the placed boxes of placed_boxes.tcl as a PNG, one colour per unit."""
 import sys
 
 import klayout.db as db

@@ -5,3 +5,11 @@ depth24,c8ff788,synthesis,,,,,,7690.3,49128,R2T_DEPTH 24
 depth28,c8ff788,synthesis,,,,,,8023.9,50913,R2T_DEPTH 28
 place_s5,3fb0748,detailed placement,12.6,0.0,-14.0,not run,not run,10086.6,57419,S5 selects registered; cells include 7883 taps
 cts_trial,28def94,clock tree (scratch),,,,not run,not run,,,insertion 541 ps and skew 110 ps at SS
+place_base1,uncommitted,detailed placement,-5.7,-38.0,-14.7,GPL 1.04% of tiles,not run,10564.2,58881,first placement; scan_en held at 0 and left unbuffered (17183 loads)
+regions,uncommitted,global placement,,,,GPL 4.29% of tiles,not run,,,port flops in inclusive edge regions; detailed placement failed (DPL-0036)
+same_rtl,uncommitted,detailed placement,-120.8,-6501.6,-14.9,GPL 1.07% of tiles,not run,10489.6,57672,reference for portflops; 737 port flops beyond 25 um; cells without taps
+portflops,uncommitted,detailed placement,-116.3,-14004.2,-14.5,GPL 1.07% of tiles,not run,10833.8,60198,port flops moved to their pins; 176 scan_en endpoints fail at the func period
+depth16,uncommitted,synthesis,,,,,,7020.8,45410,R2T_DEPTH 16
+ci_first,uncommitted,global placement and CI checks,,,,,,,,CI failed: event queue macro between M9 VDD straps (PSM-0069)
+ci,uncommitted,global placement and CI checks,,,,,,,,CI passed in 10 min 20 s from a clean checkout
+place_eq_grid,cb80142,detailed placement,26.1,0.0,-14.0,GPL 1.26% of tiles (global route stopped unfinished),not run,10080.8,57400,event queue on the M9 pitch; check_power_grid passes on the placed database; cells without taps

@@ -1,5 +1,3 @@
-# Holds a placed database and the flow's settings to the floorplan and scan targets of the plan.
-# Run by the flow (make check-floorplan) with CHECK_ODB naming the database; exits 1 on any miss.
 set failures 0
 
 proc check {condition message} {
