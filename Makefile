@@ -3,6 +3,7 @@
 SIGNOFF_CONFIG = signoff/dataout_engine.toml
 
 include flow/flow.mk
+include scripts/checks.mk
 
 # MODELS
 ifneq ($(wildcard model/model.mk),)
@@ -17,7 +18,7 @@ endif
 .PHONY: help bench ci ci-signoff ci-early signoff
 
 help:
-	@echo "targets: synth floorplan place model bench ci ci-flow signoff"
+	@echo "targets: synth floorplan place cts global-route route finish checks model bench ci ci-flow signoff"
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only design,bench --out build/signoff/bench
@@ -33,5 +34,16 @@ ci-early:
 	signoff run $(SIGNOFF_CONFIG) --early build/flow/results/asap7/dataout_engine/ci/3_3_ci_legal.odb \
 	  --out build/signoff/early -j 8
 
+# FULL SIGN-OFF
+# Builds the design to GDS, then runs the sign-off command and the project's own checks, the latter
+# on sign-off's extracted parasitics. Both run even when the other fails, and the target fails if
+# either does. It takes hours, so CI does not run it.
+SIGNOFF_OUT = build/signoff/dataout_engine
+
 signoff:
-	signoff run $(SIGNOFF_CONFIG)
+	$(MAKE) --no-print-directory finish
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT) -j 8 || status=1; \
+	$(MAKE) --no-print-directory checks REPORT_SPEF_SLOW=$(SIGNOFF_OUT)/parasitics/SS.spef \
+	  REPORT_SPEF_FAST=$(SIGNOFF_OUT)/parasitics/FF.spef || status=1; \
+	exit $$status

@@ -32,24 +32,31 @@ Before the tree
   data.
 - The clock wire estimate is set to the mean of M6 and M7 (about 12 ohm/um and 0.16 fF/um), where the
   long clock wires run, in place of the platform's clock value of 51 ohm/um.
-- Every clock gate is swapped for its SLVT twin, and the tree builder takes only SLVT buffers
-  (``CTS_BUF_LIST``). With RVT clock cells the route to the far context bank would take about 440 ps.
+- Each clock gate is cloned until every copy drives at most 24 flops within 30 um, and each copy is
+  placed at the centre of its flops. Copies share the enable and test enable of their original, so
+  the function is unchanged. All gates become SLVT ``ICGx4``. Left as synthesized, a gate drives up
+  to 400 flops spread over 100 um, and the tree builder gave it a subtree of five levels and padded
+  every ungated branch to match, for 541 ps of insertion delay.
 - The trunk is a chain of SLVT ``BUFx16f`` buffers from the clock pin to the core centre: one at the
   pin and one every 120 um after it, on the straight line to the centre. Every sink moves to the last
-  trunk net. The trunk nets get twice the usual spacing, the rule that the tree builder gives its own
-  root nets, and the trunk is ``dont_touch``, so that repair leaves it as placed.
+  trunk net, ``clock_root``. The trunk nets get twice the usual spacing, the rule that the tree
+  builder gives its own root nets, and the trunk is ``dont_touch``, so that repair leaves it as
+  placed.
 
 The tree builder
 ~~~~~~~~~~~~~~~~
 
-The tree builder skips every net that has a single sink, so it leaves the trunk alone and builds the
-tree from the last trunk net. It traces the clock through the clock gates and builds a tree for every
-clock-gate output net as part of the same clock, so each gated branch is balanced against the
-ungated ones. Where the ungated branch is the faster, it inserts delay buffers at its root.
+The tree builder is given ``clock_root`` alone (``CTS_ARGS``), so it builds no subtree below a clock
+gate. It splits the sinks of ``clock_root`` into the flops and the clock gates and builds a tree for
+each from the same root. Both are clustered alike, 24 sinks within 60 um for the gates, so that both
+trees have five levels. Only SLVT ``BUFx12f`` and ``BUFx16f`` are used.
 
 After the tree
 ~~~~~~~~~~~~~~
 
+- A flop behind a clock gate sees the gate's delay, about 35 ps at SS, which a flop on the register
+  tree does not. Each leaf net of the register tree therefore gets one SLVT ``BUFx6f`` between it and
+  its flops.
 - Each SRAM clock pin gets an SLVT ``BUFx12f`` of its own, placed beside the pin. The pin's 25 fF
   stays off the tree, so the flops on the net that takes the buffer keep their arrival.
 - The buffer joins a net of the register tree that is reached from the trunk without a clock gate.
@@ -62,8 +69,10 @@ After the tree
   SRAM clock pin with its net, distance and offset.
 - The SDC is read again with ``clock_tree_built`` set. The port budgets count from the mean clock
   arrival at the registers, which exists only now. The flow has unset ``SDC_FILE`` by this step, so
-  the hook reads the path from ``CTS_SDC_FILE``.
-- Setup and hold are repaired at both corners, and the design is legalized again.
+  the hook reads the path from ``CTS_SDC_FILE``. ``flow/scan_enable.tcl`` then frees ``scan_en``
+  again, as after the floorplan, so that shift paths get hold repair.
+- Setup and hold are repaired at both corners, with 5 ps of hold margin and the HB delay cells
+  allowed, and the design is legalized again.
 
 Routing
 ~~~~~~~
@@ -86,7 +95,8 @@ Setting                           Value
 ``POST_CTS_TCL``                  ``flow/cts_post.tcl``
 ``SKIP_CTS_REPAIR_TIMING``        1, since repair runs in ``cts_post.tcl`` after the SDC
 ``CTS_SDC_FILE``                  the SDC
-``CTS_BUF_LIST``                  SLVT buffers only
+``CTS_ARGS``                      ``clock_root`` only, gate clustering, SLVT buffers only
+``HOLD_SLACK_MARGIN``             5 ps
 ``MIN_CLK_ROUTING_LAYER``         M5
 ================================  ============================================================
 
@@ -121,8 +131,10 @@ Clock arrivals
 ~~~~~~~~~~~~~~
 
 ``clock_report.tcl`` measures each corner in an openroad session of its own, with that corner's
-Liberty only, so that no arrival mixes the two. Without a SPEF it estimates the wires from the
-placement, with the clock wires at the M6 and M7 values that the tree was built with, and says so. The arrival at a pin is the late arrival of the rising edge, with the SDC's
+Liberty only, so that no arrival mixes the two. The clock is propagated whatever the SDC says. Without
+a SPEF it estimates the wires from the placement, with the clock wires at the M6 and M7 values that
+the tree was built with, and says so. A SPEF must give parasitics for every pin on each sink's clock
+path, since a net that it misses would count as a wire without delay. The arrival at a pin is the late arrival of the rising edge, with the SDC's
 derates. Clock gates are not sinks, and the SRAM clock pins are found by their Liberty clock
 attribute, so a pin that has lost its net fails the report.
 
@@ -136,7 +148,8 @@ Cell mix
 ~~~~~~~~
 
 ``cell_mix.tcl`` counts every standard cell other than fill, decap and tap cells. Hold repair names
-its buffers ``hold`` and a number, and the hold-buffer share is their area over the cell area. SLVT
+its buffers ``hold`` and a number, under the path of the module that they land in, and the
+hold-buffer share is their area over the cell area. SLVT
 cells are those whose master ends in ``_SL``. The outline is sized for 54% at RTL freeze, so the
 routed database must not exceed it.
 
@@ -145,7 +158,8 @@ Scan shift
 
 ``scan_shift_sim.py`` reads the chain order from the netlist itself. From each ``scan_in`` bit it
 follows the net through buffers and inverters to exactly one scan flop's ``SI`` pin, and from that
-flop's ``QN`` on, until it reaches a ``scan_out`` bit. A fork, a loop or a dead end fails. Each scan
+flop's ``QN`` on, until it reaches a ``scan_out`` bit, which must be the bit of the chain's own index. A fork, a loop or
+a dead end fails. Each scan
 flop inverts, since the ASAP7 scan flops have only ``QN``, and so does each inverter on the way, so a
 chain inverts when the count of both is odd. Every flop must lie on a chain. Given the chain report
 that the flow writes with its placement results (``--chains``), the script also checks that each

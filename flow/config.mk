@@ -53,7 +53,7 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 
 # PLACEMENT
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/port_flops.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/port_release.tcl
 export SCAN_CHAINS = 16
 export PLACE_DENSITY = 0.50
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/global_connect.tcl
@@ -61,6 +61,7 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/global_connect.tcl
 # ROUTING LAYERS
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M5
 
 # CLOCK TREE
 # Port budgets count from the mean clock arrival, which exists only once the tree is built, so
@@ -69,4 +70,20 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
 export CTS_SDC_FILE = $(PROJECT_DIR)/constraints/dataout_engine.sdc
-export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
+# The tree builder gets only the root net below the trunk, since the clock gates are cloned down to
+# leaf drivers by cts_pre.tcl. It puts the gates on a tree of their own, clustered here like the
+# flops' tree, so that both have five levels. Only the two largest SLVT buffers are used, which
+# gave 56 ps less insertion delay than the smaller ones in a trial on the placed database.
+export CTS_ARGS = -clk_nets clock_root -sink_clustering_enable -repair_clock_nets \
+  -macro_clustering_size 24 -macro_clustering_max_diameter 60 \
+  -buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+
+# REPAIR
+# Hold is repaired at both corners with a small margin, and with the delay cells (HB*) that flow.mk
+# leaves usable, since the SRAM inputs need 50 ps of hold each.
+export HOLD_SLACK_MARGIN = 5
+export SKIP_REPORT_METRICS = 1
+
+# FINAL REPORT
+# The platform gives M8 and M9 no resistance, which stops the drop analysis of the final report.
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_layer_rc.tcl

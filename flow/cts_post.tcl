@@ -1,3 +1,43 @@
+# UNGATED LEAVES
+# Flops behind a clock gate see the gate's delay, about 35 ps at SS, which flops on the register
+# tree do not. Each leaf net of the register tree gets one more buffer between it and its flops,
+# so that both kinds of flop arrive together.
+set block [ord::get_db_block]
+set db [ord::get_db]
+set leaf_master [$db findMaster BUFx6f_ASAP7_75t_SL]
+set leaf_buffers 0
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {[$net getSigType] ne "CLOCK" || [$net isDoNotTouch] || $driver eq "NULL" \
+    || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set flops {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+      lappend flops $iterm
+    }
+  }
+  if {[llength $flops] == 0} {
+    continue
+  }
+  set xs [lmap iterm $flops {lindex [$iterm getAvgXY] 1}]
+  set ys [lmap iterm $flops {lindex [$iterm getAvgXY] 2}]
+  set buffer [odb::dbInst_create $block $leaf_master leaf_balance_buffer_$leaf_buffers]
+  $buffer setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  $buffer setPlacementStatus PLACED
+  set output [odb::dbNet_create $block leaf_balance_$leaf_buffers]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  foreach iterm $flops {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  incr leaf_buffers
+}
+puts "Clock tree: $leaf_buffers register tree leaves given one more buffer"
+
 # SRAM CLOCK PINS
 # Each SRAM clock pin that cts_pre.tcl took off the clock net gets a buffer of its own beside it, and
 # that buffer joins a net of the register tree. The pin's 25 fF then stays off the tree, whose flops
@@ -6,11 +46,9 @@ global sram_clock_pins
 if {![info exists sram_clock_pins]} {
   utl::error FLW 930 "cts_post.tcl needs the SRAM clock pins that cts_pre.tcl took off the clock net"
 }
-set block [ord::get_db_block]
-set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
-set buffer_master [$db findMaster BUFx12f_ASAP7_75t_SL]
+set buffer_master [$db findMaster BUFx6f_ASAP7_75t_SL]
 set sram_buffers {}
 foreach name $sram_clock_pins {
   set iterm [$block findITerm $name]
@@ -156,6 +194,7 @@ foreach name $sram_clock_pins buffer $sram_buffers {
 # the tree built. The flow has unset SDC_FILE by this stage and passes the path as CTS_SDC_FILE.
 set ::clock_tree_built 1
 source $::env(CTS_SDC_FILE)
+source $::env(FLOW_DIR)/scan_enable.tcl
 
 # TIMING REPAIR
 estimate_parasitics -placement

@@ -34,11 +34,74 @@ puts "Clock tree: [llength $sram_clock_pins] SRAM clock pins taken off [$clock_n
 set_wire_rc -clock -layers {M6 M7}
 
 # CLOCK GATES
-foreach inst [$block getInsts] {
-  if {[regexp {^(ICG\w+_ASAP7_75t_)(R|L)$} [[$inst getMaster] getName] -> stem]} {
-    $inst swapMaster [$db findMaster ${stem}SL]
+# A gate drives up to 400 flops spread over 100 um, and the tree builder gave each such gate a
+# subtree of five levels and padded the ungated branches to match. Each gate is therefore cloned
+# until every copy drives at most 24 flops within 30 um, and the copies are placed at their flops'
+# centre. They then serve as the leaf drivers of one tree, and the tree builder is given only the
+# root net (CTS_ARGS), so no gate gets a subtree of its own. Every copy shares the enable and test
+# enable of its original, so the function is unchanged.
+set gate_sinks 24
+set gate_span [expr {30 * [$block getDbUnitsPerMicron]}]
+set gate_master [$db findMaster ICGx4_ASAP7_75t_SL]
+
+proc split_sinks {sinks limit span} {
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] <= $limit && max($width, $height) <= $span || [llength $sinks] < 2} {
+    return [list $sinks]
+  }
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+    [split_sinks [lrange $sorted $half end] $limit $span]]
+}
+
+set gates [lmap inst [$block getInsts] {
+  expr {[string match ICG* [[$inst getMaster] getName]] ? $inst : [continue]}
+}]
+set copies 0
+foreach gate $gates {
+  $gate swapMaster $gate_master
+  set output [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] - x y
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  if {[llength $sinks] == 0} {
+    continue
+  }
+  set index 0
+  foreach group [split_sinks $sinks $gate_sinks $gate_span] {
+    set x [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / [llength $group]}]
+    if {[incr index] == 1} {
+      $gate setLocation $x $y
+      continue
+    }
+    set copy [odb::dbInst_create $block $gate_master [$gate getName]_copy$index]
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    foreach pin {CLK ENA SE} {
+      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block [$output getName]_copy$index]
+    $net setSigType CLOCK
+    [$copy findITerm GCLK] connect $net
+    foreach sink $group {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    incr copies
   }
 }
+puts "Clock tree: [llength $gates] clock gates, $copies copies added, at most $gate_sinks flops within\
+[expr {$gate_span / [$block getDbUnitsPerMicron]}] um each"
 
 # TRUNK
 # The clock enters at the north-east corner. A chain of SLVT buffers, one at the pin and one every
@@ -73,7 +136,7 @@ for {set stage 0} {$stage <= $span_count} {incr stage} {
   set buffer [odb::dbInst_create $block $trunk_master clock_trunk_buffer_$stage]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  set output [odb::dbNet_create $block clock_trunk_$stage]
+  set output [odb::dbNet_create $block [expr {$stage < $span_count ? "clock_trunk_$stage" : "clock_root"}]]
   $output setSigType CLOCK
   [$buffer findITerm A] connect $driven
   [$buffer findITerm Y] connect $output

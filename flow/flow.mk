@@ -8,14 +8,18 @@ FLOW_RESULTS = $(FLOW_WORK)/results/asap7/dataout_engine/$(FLOW_VARIANT)
 FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/dataout_engine/$(FLOW_VARIANT)
 
 # The platform sets DONT_USE_CELLS, so ours must come from the command line. Yosys maps every flop
-# to DFFHQx4, which has no scan twin, unless it is barred.
+# to DFFHQx4, which has no scan twin, unless it is barred. The weak xp cells are barred too, and
+# from the clock tree on only those whose names do not begin with H, so that hold repair can use
+# the HB delay cells. Synthesis used them as plain buffers.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+FLOW_DONT_USE_ROUTE = *x1p*_ASAP7* [A-GI-Z]*xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
-	NUM_CORES=8 DONT_USE_CELLS='$(FLOW_DONT_USE)' $(FLOW_ARGS)
+ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=8
+ORFS = $(ORFS_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)' $(FLOW_ARGS)
+ORFS_ROUTE = $(ORFS_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE_ROUTE)' $(FLOW_ARGS)
 
-.PHONY: synth cell-report floorplan global-place place place-report check-floorplan congestion picture run ci-flow flow-clean
+.PHONY: synth cell-report floorplan global-place place cts global-route route finish place-report check-floorplan congestion picture run ci-flow flow-clean
 
 synth:
 	$(ORFS) synth
@@ -51,6 +55,21 @@ check-floorplan:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl CHECK_ODB=$(CHECK_ODB) \
 	  > $(FLOW_REPORTS)/check_floorplan.log || { grep -E '^FAIL|CHECK' $(FLOW_REPORTS)/check_floorplan.log; exit 1; }
 	grep -E '^FAIL|CHECK' $(FLOW_REPORTS)/check_floorplan.log
+
+# From the clock tree on, the HB delay cells are usable. Placement is made first with the stricter
+# list, since ORFS would otherwise build it as a prerequisite of the tree.
+cts: floorplan
+	$(ORFS) place
+	$(ORFS_ROUTE) cts
+
+global-route: cts
+	$(ORFS_ROUTE) grt
+
+route: global-route
+	$(ORFS_ROUTE) route
+
+finish: route
+	$(ORFS_ROUTE) finish
 
 congestion:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/congestion.tcl > $(FLOW_REPORTS)/congestion_placed.log

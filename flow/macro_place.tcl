@@ -102,3 +102,43 @@ foreach name [concat $context $staging $hash $events] {
   puts [format "Macro %-50s %-20s %s at %.3f %.3f" $name [[$inst getMaster] getName] [$inst getOrient] \
     [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
 }
+
+# CONTEXT CHANNELS
+# Logic placed in a context pair's channel wires across the macros beside it, where M6 is the only
+# horizontal layer, and a global route of the placed design overflowed there (24,000 horizontal
+# overflows, nearly all over the context banks). The global placer ignores placement blockages, so
+# the rows across each channel are cut instead, and the read multiplexers and SRAM input drivers sit
+# north of the banks.
+proc cut_rows_across {x_min y_min x_max y_max} {
+  set block [ord::get_db_block]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= $y_max || [$box yMax] <= $y_min || [$box xMax] <= $x_min || [$box xMin] >= $x_max} {
+      continue
+    }
+    set site [$row getSite]
+    set site_width [$site getWidth]
+    set name [$row getName]
+    set orient [$row getOrient]
+    set row_left [$box xMin]
+    set row_right [$box xMax]
+    set row_y [$box yMin]
+    odb::dbRow_destroy $row
+
+    set west_sites [expr {($x_min - $row_left) / $site_width}]
+    if {$west_sites > 0} {
+      odb::dbRow_create $block ${name}_west $site $row_left $row_y $orient HORIZONTAL $west_sites $site_width
+    }
+    set east_left [expr {$row_left + (($x_max - $row_left + $site_width - 1) / $site_width) * $site_width}]
+    set east_sites [expr {($row_right - $east_left) / $site_width}]
+    if {$east_sites > 0} {
+      odb::dbRow_create $block ${name}_east $site $east_left $row_y $orient HORIZONTAL $east_sites $site_width
+    }
+  }
+}
+
+foreach {west east} $context {
+  set west_box [[$block findInst $west] getBBox]
+  set east_box [[$block findInst $east] getBBox]
+  cut_rows_across [$west_box xMax] [$west_box yMin] [$east_box xMin] [$west_box yMax]
+}

@@ -14,8 +14,9 @@ add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 
 add_pdn_connect -grid core -layers {M1 M2}
 
 # Via arrays at the stock cut spacing break the V6 rule (45 nm) and the M8 to M9 cut rule, so
-# every connection that crosses them takes a wider cut pitch.
-add_pdn_connect -grid core -layers {M2 M9} -cut_pitch {0.114 0.114}
+# every connection that crosses them takes a wider cut pitch. A stack as wide as the M9 strap
+# would block about 30% of the M3, M5 and M7 tracks, so each stack is two cuts wide.
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch {0.114 0.114} -max_columns 2
 
 # MACRO GRID
 # Each SRAM has its supply as M4 stripes across its whole width. M5 straps over the macro reach

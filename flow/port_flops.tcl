@@ -1,10 +1,13 @@
 # PORT FLOPS AT THEIR PINS
 # Every port is registered at the block edge, and its flop should sit within about 20 um of its pin.
-# The placer pulls port flops towards their logic and leaves the wire on the port path, so after
-# global placement each port flop moves to its pin, just inside the core, and the detailed placer
-# legalizes them there. A port flop is one whose D comes from an input port, or whose QN drives an
-# output port, directly or through buffers and inverters. Inclusive regions along the edges did not
-# serve: the placer kept the flow's port buffers out of them and could not legalize.
+# The placer pulls port flops towards their logic and leaves the wire on the port path, so before
+# any placement each port flop moves to its pin, just inside the core, and is held there (FIRM)
+# through the rough placement, scan stitching and global placement. port_release.tcl frees them
+# for the detailed placer. Moved after global placement instead, they left their buffers and chain
+# neighbours behind, and rx_data nets ran to the east edge and back across the context banks. A
+# port flop is one whose D comes from an input port, or whose QN drives an output port, directly or
+# through buffers and inverters. Inclusive regions along the edges did not serve: the placer kept
+# the flow's port buffers out of them and could not legalize.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -22,7 +25,7 @@ proc input_flops {net} {
     if {[string match SDFH* $master_name] && [[$iterm getMTerm] getName] eq "D"} {
       lappend flops $inst
     } elseif {[regexp {^(BUF|INV)} $master_name]} {
-      foreach output [$inst getITerms] {
+        foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
           lappend flops {*}[input_flops [$output getNet]]
         }
@@ -70,7 +73,9 @@ foreach bterm [$block getBTerms] {
     set x [expr {min(max($pin_x - [$master getWidth] / 2, [$core xMin] + $inset), [$core xMax] - $inset - [$master getWidth])}]
     set y [expr {min(max($pin_y - [$master getHeight] / 2, [$core yMin] + $inset), [$core yMax] - $inset - [$master getHeight])}]
     $flop setLocation $x $y
+    $flop setPlacementStatus FIRM
     incr moved
   }
 }
 puts "Port flops: $moved moved to their pins"
+

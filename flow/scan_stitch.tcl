@@ -1,3 +1,6 @@
+# PORT FLOPS
+source $::env(FLOW_DIR)/port_flops.tcl
+
 # ROUGH PLACEMENT
 # Every pin is fixed at the floorplan, so the flow skips its own placement before this hook. The
 # chains are ordered on a placement of our own, which the next step starts again from.

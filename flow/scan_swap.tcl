@@ -42,14 +42,4 @@ foreach inst [$block getInsts] {
 }
 puts "Scan swap: $swapped flops swapped, $plain left without scan"
 
-# SCAN ENABLE IN THE FLOW
-# The SDC holds scan_en at 0 in the functional mode. Held constant, its net of about 17,000 loads is
-# never buffered and the shift paths get no hold repair, so the flow's own SDC, written after this
-# hook, leaves scan_en free. Sign-off reads the committed SDC in each mode.
-unset_case_analysis [get_ports scan_en]
-
-# scan_en changes only for scan shift, whose 10 ns period sign-off times in its own mode. Timed at
-# the functional period, its tree to the far port flops would fail setup by up to 100 ps and draw
-# repair, so its setup check gets the nine functional cycles of a shift period.
-set_multicycle_path -setup 9 -from [get_ports scan_en]
-set_multicycle_path -hold 8 -from [get_ports scan_en]
+source $::env(FLOW_DIR)/scan_enable.tcl

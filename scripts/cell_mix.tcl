@@ -10,8 +10,11 @@ proc fail {message} {
   exit 1
 }
 
-if {![info exists ::env(REPORT_ODB)] || ![file readable $::env(REPORT_ODB)]} {
-  fail "REPORT_ODB must name a readable database"
+if {![info exists ::env(REPORT_ODB)] || $::env(REPORT_ODB) eq ""} {
+  fail "REPORT_ODB is not set"
+}
+if {![file readable $::env(REPORT_ODB)]} {
+  fail "REPORT_ODB: cannot read $::env(REPORT_ODB)"
 }
 if {[catch {read_db $::env(REPORT_ODB)} message]} {
   fail "$::env(REPORT_ODB): $message"
@@ -20,7 +23,8 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # CELLS
-# Fill, decap and tap cells are not counted as cells. Hold repair names its buffers hold<N>.
+# Fill, decap and tap cells are not counted as cells. Hold repair names its buffers hold<N>, after the
+# path of the module that it places them in.
 set cells 0
 set slvt_cells 0
 set hold_buffers 0
@@ -44,7 +48,7 @@ foreach inst [$block getInsts] {
     if {[string match *_SL [$master getName]]} {
       incr slvt_cells
     }
-    if {[regexp {^hold\d+$} [$inst getName]]} {
+    if {[regexp {(^|/)hold\d+$} [$inst getName]]} {
       incr hold_buffers
       set hold_area [expr {$hold_area + $area}]
     }

@@ -9,7 +9,11 @@ set sram_offset_limit 15.0
 set register_spread_limit 35.0
 
 proc fail {message} {
-  puts "clock_report: ERROR $message"
+  set tool clock_report
+  if {[info exists ::env(REPORT_CORNER)]} {
+    append tool " $::env(REPORT_CORNER)"
+  }
+  puts "$tool: ERROR $message"
   exit 1
 }
 
@@ -78,13 +82,21 @@ set ::clock_tree_built 1
 if {[catch {read_sdc $sdc} message]} {
   fail "$sdc: $message"
 }
+
+# An SDC written before the tree leaves the clock ideal, and the arrivals would then miss every wire of
+# the tree, so the clock is propagated whatever the SDC says.
+set_propagated_clock [all_clocks]
+
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 
 set spef_variable REPORT_SPEF_[string toupper $corner]
 if {[info exists ::env($spef_variable)] && $::env($spef_variable) ne ""} {
   set spef [required $spef_variable]
-  read_spef $spef
+  if {[catch {read_spef $spef} message]} {
+    fail "$spef: $message"
+  }
   set parasitics "extracted, [file tail $spef]"
+  set unannotated [dict create]
 } else {
   set_wire_rc -clock -layers {M6 M7}
   estimate_parasitics -placement
@@ -93,14 +105,28 @@ if {[info exists ::env($spef_variable)] && $::env($spef_variable) ne ""} {
 sta::find_timing_cmd 1
 
 # ARRIVALS
-# The late arrival of the rising edge at each pin, with the SDC's derates.
+# The late arrival of the rising edge at each pin, with the SDC's derates. With a SPEF, every pin on
+# the way from the clock port must carry its parasitics, because a net that the SPEF misses would
+# count as a wire of no delay.
 proc arrival {pin} {
   set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
   if {$path eq "NULL"} {
     fail "[get_full_name $pin] has no clock arrival"
   }
+  if {[info exists ::unannotated]} {
+    foreach step [$path pins] {
+      set name [get_full_name $step]
+      if {![dict exists $::annotation_seen $name]} {
+        dict set ::annotation_seen $name 1
+        if {![sta::parasitics_annotated $step [sta::cmd_scene]]} {
+          dict set ::unannotated $name 1
+        }
+      }
+    }
+  }
   return [sta::time_sta_ui [$path arrival]]
 }
+set annotation_seen [dict create]
 
 # Flops are keyed by instance, SRAM clock pins by pin.
 set flop_arrivals [dict create]
@@ -133,6 +159,10 @@ foreach inst $macros {
 
 if {[llength $macros] > 0 && [dict size $sram_arrivals] == 0} {
   fail "no clock pin found on the [llength $macros] SRAMs"
+}
+if {[info exists unannotated] && [dict size $unannotated] > 0} {
+  fail "$spef has no parasitics for [dict size $unannotated] pins of the clock network,\
+[lindex [dict keys $unannotated] 0] among them"
 }
 
 set flop_values [dict values $flop_arrivals]

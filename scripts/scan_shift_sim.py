@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import itertools
 import re
 import sys
 from pathlib import Path
@@ -15,7 +16,7 @@ BENCH = nl.PROJECT / "tb/scan_shift_tb.sv"
 PASSING = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_\w+$")
 INVERTING = re.compile(r"^(INV|CKINV)\w*_ASAP7_75t_\w+$")
 SCAN_FLOP = re.compile(r"^SDF[HL]x\d_ASAP7_75t_\w+$")
-PLAIN_FLOP = re.compile(r"^DFF\w*_ASAP7_75t_\w+$")
+PLAIN_FLOP = re.compile(r"^(ASYNC_)?DFF\w*_ASAP7_75t_\w+$|^D[HL]Lx\d_ASAP7_75t_\w+$")
 
 
 def trace_chains(netlist, scan_in, scan_out):
@@ -107,13 +108,25 @@ def main():
             if port not in netlist.ports:
                 raise nl.NetlistError(f"{options.top} has no port {port}")
         chains = trace_chains(netlist, "scan_in", "scan_out")
+        for index, (chain, scan_out) in enumerate(zip(chains, netlist.port_bits("scan_out"))):
+            if chain["scan_out"] != scan_out:
+                raise nl.NetlistError(f"chain {index} from {chain['scan_in']} ends at {chain['scan_out']},"
+                                      f" not {scan_out}")
         if options.chains:
             reported = read_chain_report(options.chains)
             if len(reported) != len(chains):
                 raise nl.NetlistError(f"{options.chains} lists {len(reported)} chains, the netlist has {len(chains)}")
             for index, (found, listed) in enumerate(zip(chains, reported)):
-                if found["flops"] != listed["flops"] or listed["length"] != len(listed["flops"]):
-                    raise nl.NetlistError(f"chain {index} differs from {options.chains}")
+                if listed["length"] != len(listed["flops"]):
+                    raise nl.NetlistError(f"{options.chains}: chain {index} lists {len(listed['flops'])} flops,"
+                                          f" its header {listed['length']}")
+                if (found["scan_in"], found["scan_out"]) != (listed["scan_in"], listed["scan_out"]):
+                    raise nl.NetlistError(f"chain {index} runs from {found['scan_in']} to {found['scan_out']},"
+                                          f" {options.chains} from {listed['scan_in']} to {listed['scan_out']}")
+                for position, (flop, expected) in enumerate(itertools.zip_longest(found["flops"], listed["flops"])):
+                    if flop != expected:
+                        raise nl.NetlistError(f"chain {index} differs from {options.chains} at flop {position}:"
+                                              f" netlist {flop or 'end of chain'}, report {expected or 'end of chain'}")
         models = nl.cell_models(netlist, work)
     except (nl.NetlistError, OSError) as error:
         nl.fail(TOOL, str(error))

@@ -1,10 +1,14 @@
 include = "signoff/dataout_engine.limits.toml"
 design = "design.json"
 
+# The flow's variant, as FLOW_VARIANT in flow/flow.mk
+[vars]
+variant = "base"
+
 [files]
-synth = "build/flow/results/asap7/dataout_engine/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/dataout_engine/base/6_final.odb"
-gds = "build/flow/results/asap7/dataout_engine/base/6_final.gds"
+synth = "build/flow/results/asap7/dataout_engine/$variant/1_2_yosys.v"
+odb = "build/flow/results/asap7/dataout_engine/$variant/6_final.odb"
+gds = "build/flow/results/asap7/dataout_engine/$variant/6_final.gds"
 
 # MODES
 [[mode]]
