@@ -48,7 +48,7 @@ The tree builder
 
 The tree builder is given ``clock_root`` alone (``CTS_ARGS``), so it builds no subtree below a clock
 gate. It splits the sinks of ``clock_root`` into the flops and the clock gates and builds a tree for
-each from the same root. Both are clustered alike, 24 sinks within 60 um for the gates, so that both
+each from the same root. The gates are clustered 16 to a leaf buffer within 40 um, so that both
 trees have five levels. Only SLVT ``BUFx12f`` and ``BUFx16f`` are used.
 
 After the tree

@@ -75,7 +75,7 @@ export CTS_SDC_FILE = $(PROJECT_DIR)/constraints/dataout_engine.sdc
 # flops' tree, so that both have five levels. Only the two largest SLVT buffers are used, which
 # gave 56 ps less insertion delay than the smaller ones in a trial on the placed database.
 export CTS_ARGS = -clk_nets clock_root -sink_clustering_enable -repair_clock_nets \
-  -macro_clustering_size 24 -macro_clustering_max_diameter 60 \
+  -macro_clustering_size 16 -macro_clustering_max_diameter 40 \
   -buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 
 # REPAIR

@@ -1,9 +1,39 @@
-# UNGATED LEAVES
-# Flops behind a clock gate see the gate's delay, about 35 ps at SS, which flops on the register
-# tree do not. Each leaf net of the register tree gets one more buffer between it and its flops,
-# so that both kinds of flop arrive together.
+# ARRIVALS
 set block [ord::get_db_block]
 set db [ord::get_db]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+sta::find_timing_cmd 1
+
+proc clock_arrival {pin} {
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+  if {$path eq "NULL"} {
+    return ""
+  }
+  return [sta::time_sta_ui [$path arrival]]
+}
+
+# UNGATED LEAVES
+# Flops behind a clock gate see the gate's delay, about 35 ps at SS, which flops on the register
+# tree do not. A leaf net of the register tree whose flops arrive more than 10 ps before the gated
+# flops' mean gets one more buffer between it and its flops. Leaves that are late already, at the
+# far edges, are left alone, since a buffer there would set the insertion delay.
+set gated_arrivals {}
+foreach pin [all_registers -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    continue
+  }
+  set driver [[$iterm getNet] getFirstOutput]
+  if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    set arrival [clock_arrival $pin]
+    if {$arrival ne ""} {
+      lappend gated_arrivals $arrival
+    }
+  }
+}
+set gated_mean [expr {[tcl::mathop::+ {*}$gated_arrivals] / [llength $gated_arrivals]}]
+
 set leaf_master [$db findMaster BUFx6f_ASAP7_75t_SL]
 set leaf_buffers 0
 foreach net [$block getNets] {
@@ -21,6 +51,10 @@ foreach net [$block getNets] {
   if {[llength $flops] == 0} {
     continue
   }
+  set arrivals [lmap iterm $flops {clock_arrival [sta::find_pin [$iterm getName]]}]
+  if {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] > $gated_mean - 10.0} {
+    continue
+  }
   set xs [lmap iterm $flops {lindex [$iterm getAvgXY] 1}]
   set ys [lmap iterm $flops {lindex [$iterm getAvgXY] 2}]
   set buffer [odb::dbInst_create $block $leaf_master leaf_balance_buffer_$leaf_buffers]
@@ -36,7 +70,8 @@ foreach net [$block getNets] {
   }
   incr leaf_buffers
 }
-puts "Clock tree: $leaf_buffers register tree leaves given one more buffer"
+puts "Clock tree: $leaf_buffers register tree leaves given one more buffer, gated flops' mean\
+[format %.1f $gated_mean] ps"
 
 # SRAM CLOCK PINS
 # Each SRAM clock pin that cts_pre.tcl took off the clock net gets a buffer of its own beside it, and
@@ -65,17 +100,8 @@ foreach name $sram_clock_pins {
 }
 detailed_placement
 
-set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 sta::find_timing_cmd 1
-
-proc clock_arrival {pin} {
-  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
-  if {$path eq "NULL"} {
-    return ""
-  }
-  return [sta::time_sta_ui [$path arrival]]
-}
 
 # REGISTER TREE
 # Every net between the trunk and the flops, and reached without a clock gate, can take an SRAM
