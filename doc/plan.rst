@@ -208,19 +208,34 @@ clock and repair cells at an average of about 0.16 um2.
 - At 1.6:1, height = sqrt(52,257 / 1.6) = 180.7 um and width = 1.6 x 180.7 = 289.2 um.
 - The core is about 289 x 181 um, with a margin of 2.16 um on every side to the die edge.
 
-This outline is provisional until RTL freeze. The floorplan script derives it again from the synthesized netlist:
-the cell area with every flop swapped for its scan twin, grown by 15% for the tree, hold buffers and repair, plus
-the macro area, at 54% and 1.6:1. At RTL freeze the measured outline joins the specification's targets.
+Before RTL freeze the floorplan script derived the outline from the synthesized netlist: the cell area with every
+flop swapped for its scan twin, grown by 15% for the tree, hold buffers and repair, plus the macro area, at 54% and
+1.6:1. The first full pass (run ``full2``) used that outline and measured the routed cell area.
 
-=======================================  ================
-Figure at RTL freeze                     Value
-=======================================  ================
-Synthesized cell area (um2)              to be measured
-Flops swapped for scan twins             to be measured
-Estimated routed cell area (um2)         to be measured
-Core width x height (um)                 to be measured
-Routed cell area and utilization         to be measured
-=======================================  ================
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 3fb0748, the last commit that changed ``rtl/``. The freeze is declared with the
+commit that fixes the outline below in the flow (``CORE_SIZE`` in ``flow/config.mk``). From here on an RTL
+change needs a reason from a report, a review or a failing test, and coverage runs in CI.
+
+The outline is derived from the routed database of run ``full2``:
+
+=======================================  =====================================
+Figure                                   Value
+=======================================  =====================================
+Synthesized cell area                    8,394 um2, 53,064 cells
+Flops swapped for scan twins             15,208 (+1,109 um2)
+Estimate before layout                   10,929 um2 of routed cells
+Routed cell area, run ``full2``          10,997 um2 of cells and 155 um2 of taps
+Macro area                               17,719 um2
+Core area at 54%                         (10,997 + 155 + 17,719) / 0.54 = 53,465 um2
+Core width x height at 1.6:1             292.464 x 182.790 um (53,459 um2)
+Die width x height, 2.16 um margin       296.784 x 187.110 um (55,531 um2)
+=======================================  =====================================
+
+The width is a whole number of sites (0.054 um) and the height of rows (0.270 um). Run ``full2`` itself was
+built on the earlier outline of 291.330 x 181.980 um, where its routed cells and macros fill 54.46%.
 
 Placement
 ~~~~~~~~~

@@ -38,8 +38,9 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 export SYNTH_MEMORY_MAX_BITS = 16384
 
 # FLOORPLAN
-# The core is sized by floorplan.tcl from the synthesized area, see there. At RTL freeze the measured
-# outline is fixed here as CORE_SIZE = WIDTHxHEIGHT in um.
+# The outline is fixed at RTL freeze from the routed cell area of the first full pass, at 54% and
+# 1.6:1. Without CORE_SIZE, floorplan.tcl sizes the core from the synthesized area.
+export CORE_SIZE = 292.464x182.790
 export CORE_TARGET_UTILIZATION = 54
 export CORE_ASPECT = 1.6
 export CORE_MARGIN_UM = 2.16
