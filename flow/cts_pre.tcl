@@ -140,6 +140,8 @@ for {set stage 0} {$stage <= $span_count} {incr stage} {
   $output setSigType CLOCK
   [$buffer findITerm A] connect $driven
   [$buffer findITerm Y] connect $output
+  [$buffer findITerm VDD] connect [$block findNet VDD]
+  [$buffer findITerm VSS] connect [$block findNet VSS]
   $buffer setDoNotTouch 1
   if {$stage > 0} {
     $driven setDoNotTouch 1

@@ -6,7 +6,6 @@ import klayout.lay as lay
 # LAYERS
 # GDS layer numbers of the ASAP7 kit: wiring from M3 to M7, and the M9 straps drawn faintly.
 LAYERS = [
-    (30, 0x4e79a7, "M3"),
     (40, 0xf28e2b, "M4"),
     (50, 0x59a14f, "M5"),
     (60, 0xe15759, "M6"),
@@ -20,6 +19,8 @@ view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
+view.set_config("cell-box-text-transform", "false")
+view.set_config("cell-box-visible", "false")
 index = view.load_layout(gds, True)
 view.max_hier()
 view.clear_layers()
