@@ -33,5 +33,7 @@ define_pdn_grid -name macros -macro -cells [lsort -unique $macro_masters] -volta
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.6 -pitch 2.16 -offset 0.5
 add_pdn_stripe -grid macros -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.7
 add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch {0.114 0.114}
+# A via array as tall as the 1.6 um M8 strap leaves M6 pads wider than the 0.64 um that M6 allows
+# (M6.W.2 in run full2), so each stack is two cuts tall.
+add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch {0.114 0.114} -max_rows 2
 add_pdn_connect -grid macros -layers {M8 M9} -cut_pitch {0.114 0.114}

@@ -13,3 +13,8 @@ depth16,uncommitted,synthesis,,,,,,7020.8,45410,R2T_DEPTH 16
 ci_first,uncommitted,global placement and CI checks,,,,,,,,CI failed: event queue macro between M9 VDD straps (PSM-0069)
 ci,uncommitted,global placement and CI checks,,,,,,,,CI passed in 10 min 20 s from a clean checkout
 place_eq_grid,cb80142,detailed placement,26.1,0.0,-14.0,GPL 1.26% of tiles (global route stopped unfinished),not run,10080.8,57400,event queue on the M9 pitch; check_power_grid passes on the placed database; cells without taps
+full1a,uncommitted,detailed placement,-82.9,-100.9,-14.8,26542 horizontal after 2 global route iterations,not run,10407.5,59011,narrow supply stacks and soft blockages in the context channels; HB cells allowed in synthesis
+full1b,uncommitted,detailed placement,-1178.5,-2125170.0,-14.8,not run,not run,10602.1,58196,every global placement buffer removed after the port flops moved; scan_en buffered as a chain
+full1c,uncommitted,detailed placement,-83.1,-96.8,-14.8,18036 horizontal after 2 global route iterations,not run,10035.8,57092,only port-net buffers removed
+full1,2d25afb,clock tree (global route stopped in repair),3.8,,3.5,0 (661 after 2 iterations),not run,,,slack after the tree's repair; rows cut in the context channels; port flops fixed before placement; clock 384 ps and 112 ps at SS (estimate)
+full2,32e5bc5,GDS and full sign-off,-23.8,-41.8,-2.8,0,72 markers in 3 rules (114 of 570 windows),10997.2,64673,sign-off figures in all modes; clock 390.5 ps and 98.7 ps at SS extracted; SIGNOFF FAIL

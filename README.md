@@ -7,37 +7,45 @@ recovery R2Ts and reissued R2Ts to the transmit PDU builder. It is one flat bloc
 about 50,000 standard cells and 16 SRAM macros, full scan and clock gating, and its clock enters at the
 north-east corner.
 
-**Status: not signed off.** The design is synthesized and placed on its own floorplan with setup met at the
-slow corner. The clock tree, hold repair, routing, GDS and the full sign-off run are not done yet; each open
-item stands in `signoff/pending` with its figure.
+**Status: not signed off.** The design has been taken to GDS once (run `full2`) and sign-off has run in full
+on it in every mode at SS, TT and FF; its verdict is SIGNOFF FAIL. Each miss stands in `signoff/pending` with its
+figure. The RTL is frozen at commit 3fb0748, and the outline is fixed from the routed cell area of `full2`
+(`doc/plan.rst`, RTL freeze).
 
-<img src="runs/placed.png" width="450" alt="placed layout">
+<img src="runs/routed.png" width="450" alt="routed layout">
 
-Placed layout of run `place_s5`: context banks along the south edge, staging in the south-east, hash ways in
-the north-west, the event queue in the north centre, the R2T scheduler (orange) in the north-east.
+Routed layout of run `full2`, drawn from its GDS by `flow/route_picture.py`, M4 to M7 and the M9 straps: context banks along the south edge with M6 (red)
+running over them, staging in the south-east, hash ways in the north-west, the event queue in the north centre.
 
 ## Targets and results
 
 | Item | Target | Measured | Run |
 |---|---|---|---|
-| Setup at SS, func | 1111 ps, 30 ps uncertainty | +12.6 ps WNS, 0 failing, ideal clock at placement | `place_s5` |
-| Hold at SS and FF | closed | -14.0 ps at the SRAM inputs before the tree; not repaired yet | `place_s5` |
-| Cells | about 50,000 | 53,064 synthesized at `R2T_DEPTH` 32; 49,536 placed without taps | `place_s5`, `runs/depth.rst` |
-| Outline | 1.6:1, 54% | core 291.3 x 182.0 um (1.601), 52.9% placed | `place_s5` |
-| SLVT share | at most 28% of cells | 15.0% | `place_s5` |
-| Payload throughput | 1000 beats per kcycle | 1000 | bench, `+test=workload` |
-| Header rate | 500 per kcycle | 500 | bench, `+test=workload` |
+| Setup at SS | 1111 ps, 30 ps uncertainty | -23.8 ps in func and capture, 4 endpoints; shift met | `full2`, sign-off |
+| Setup at TT and FF | met | met in every mode | `full2`, sign-off |
+| Hold at FF | closed | -2.8 ps, 7 endpoints on scan shift paths | `full2`, sign-off |
+| Hold at SS and TT | closed | met | `full2`, sign-off |
+| Insertion delay | 350 ps | 390.5 ps at SS, 291.2 ps at FF (extracted) | `full2`, `scripts/clock_report.tcl` |
+| Skew | 80 ps | 98.7 ps at SS, 85.3 ps at FF (extracted) | `full2`, `scripts/clock_report.tcl` |
+| Hold buffers | under 10% of cell area | 6.29% | `full2`, `scripts/cell_mix.tcl` |
+| SLVT share | at most 28% of cells | 15.67% | `full2`, `scripts/cell_mix.tcl` |
+| Outline | 1.6:1, 54% | 54.46% of the pre-freeze core 291.3 x 182.0 um; frozen core 292.464 x 182.790 um | `full2`, `scripts/cell_mix.tcl` |
+| Cells | about 50,000 | 53,064 synthesized at `R2T_DEPTH` 32; 64,673 routed without taps | `full2` |
+| Static IR | 3% per rail | not computed (three trunk buffers off the supply nets) | `full2`, sign-off |
+| DRC | no class beyond a stock block's | 3 rules, 72 markers in 114 of 570 windows | `full2`, sign-off |
+| Scan chains | every flop, pattern shifted through | 16 chains, 15,208 flops, pass | `full2`, `scripts/scan_shift_sim.py` |
+| Control outputs after reset | none unknown | none | `full2`, `scripts/xcheck_sim.py` |
+| Gate simulation | all bench runs | 20 of 24; the one-cycle reset runs hang | `full2`, sign-off |
+| Payload throughput | 1000 beats per kcycle | 1000 | `full2`, sign-off bench |
+| Header rate | 500 per kcycle | 500 | `full2`, sign-off bench |
 | Header to first write | at most 9 cycles | 8 (TTT and hash paths) | bench, `+test=same_task`, `+test=unsolicited` |
-| Coverage | 90% lines and branches | 100% and 100% | signoff coverage at 2bff89d |
-| Mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | signoff mutants at 2bff89d |
-| Insertion delay | 350 ps | 541 ps at SS (trial, no repair) | `cts_trial` |
-| Skew | 80 ps | 110 ps at SS (trial, no repair) | `cts_trial` |
-| Hold buffers | under 10% of cell area | not measured | |
-| Static IR | 3% per rail | not measured | |
-| Sign-off | SIGNOFF PASS at both corners | not run in full | |
+| Coverage | 90% lines and branches | passed | `full2`, sign-off |
+| Mutants | 26 of 30, 14 of 20 | passed | `full2`, sign-off |
+| Power | | 121.1 mW in the workload | `full2`, sign-off |
+| Sign-off | SIGNOFF PASS at both corners | SIGNOFF FAIL | `full2` |
 
-The run records are in `runs/` (`runs/runs.csv` holds the table of runs). The figures of the bench come from
-`signoff run signoff/dataout_engine.toml --only lock,design,bench,coverage,mutants` at commit 2bff89d.
+The run records are in `runs/` (`runs/runs.csv` holds the table of runs, `runs/full2.rst` the first full pass,
+`runs/full2_paths.txt` the worst path of each mode).
 
 ## Documents
 
@@ -52,7 +60,8 @@ The run records are in `runs/` (`runs/runs.csv` holds the table of runs). The fi
 
 The project needs the installed `signoff` command (sign-off of RTL, bench, timing and layout; only its
 SIGNOFF PASS signs the design off), OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`, Yosys with
-read_slang, Verilator, Icarus Verilog, OpenROAD, Python 3, and rumur (Debian package) for `make model`.
+read_slang, Verilator, Icarus Verilog, OpenROAD, Python 3, the KLayout Python module for the layout picture, and
+rumur (Debian package) for `make model`.
 
 ## Use
 
@@ -61,7 +70,8 @@ read_slang, Verilator, Icarus Verilog, OpenROAD, Python 3, and rumur (Debian pac
 | `make ci` | The test command: the bench with coverage and mutants, the flow through global placement with its checks, and the early sign-off of the placed database. `.ci/run` calls it |
 | `make bench` | The testbench alone through signoff |
 | `make model` | Both protocol models under rumur, outside CI (about three minutes) |
-| `make synth`, `make floorplan`, `make place` | The flow to each stage in `build/flow` (set `FLOW_VARIANT` for a separate run) |
-| `make signoff` | The full sign-off run; it fails until the flow reaches GDS |
+| `make synth`, `make place`, `make cts`, `make global-route`, `make route`, `make finish` | The flow to each stage in `build/flow` (set `FLOW_VARIANT` for a separate run) |
+| `make checks` | The project's own measurements on the final results of `FLOW_VARIANT` |
+| `make signoff` | The flow from a clean checkout to GDS, then `signoff` and `make checks` on it; fails if either fails. Hours long, not in CI |
 
 `build/` may be a link to a folder outside the checkout; every result is rebuilt from the committed files.
