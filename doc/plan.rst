@@ -293,9 +293,12 @@ Clock tree plan:
 Power
 -----
 
-- M1 and M2 follow-pin rails, tied by via stacks to the main mesh on M8 and M9 (1.6 um straps at a 10.8 um
-  pitch). The M9 straps are the block's supply pins.
-- Each SRAM has its supply as M4 stripes. M5 straps over the macro reach them and are tied to the M8 straps above.
+- M1 and M2 follow-pin rails, tied by via stacks to the mesh of M9 straps (1.6 um at a 10.8 um pitch). The M9
+  straps are the block's supply pins. Each stack is two cuts wide, because a stack as wide as the strap blocked
+  about 30% of the M3, M5 and M7 tracks.
+- Each SRAM has its supply as M4 stripes. M5 straps over the macro reach them and are tied to M8 straps above
+  the macro, which join the M9 mesh. M8 runs only over the macros: pdngen could not join the M2 rails to M9
+  through a block-wide M8 layer.
 - M3 to M7 carry signals only, apart from the via stacks.
 
 Static IR budget
