@@ -247,7 +247,9 @@ placement out on the east edge, and setup and R2Ts on the north edge.
   pins, which spread over the whole edge on M4 and M6, headers in the upper half and payload in the lower half.
 - South edge, west to east from the channel: context banks 0 to 3 as four mirrored pairs, each 16.72 + 12 + 16.72
   = 45.44 um wide with the pins of both macros facing the 12 um channel between them. The four pairs end
-  15 + 4 x 45.44 = 196.8 um from the core's west edge.
+  15 + 4 x 45.44 = 196.8 um from the core's west edge. The channels have no rows, so the read multiplexers and
+  the SRAM input drivers sit north of the banks. With logic in the channels, its wires crossed the macros, where
+  M6 is the only horizontal layer, and global routing overflowed.
 - South-east: the staging pair abuts bank 3 and ends at the east edge. Its channel takes what is left,
   289.2 - 196.8 - 66.5 = 25.9 um, and must stay at 22 um or more because it carries 1,042 pins north. The rotator
   and the ``place_`` registers sit above it against the east edge.
