@@ -33,6 +33,7 @@ export SYNTH_ARGS = -noabc
 export ABC_CLOCK_PERIOD_IN_PS = 1111
 export ASAP7_USE_VT = LVT RVT SLVT
 export SYNTH_HIERARCHICAL = 1
+export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/synth_canonicalize.tcl
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 # The R2T scheduler's entry queue (R2T_DEPTH x about 150 bits) is built from flops on purpose.
 export SYNTH_MEMORY_MAX_BITS = 16384
@@ -80,9 +81,13 @@ export CTS_ARGS = -clk_nets clock_root -sink_clustering_enable -repair_clock_net
   -buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 
 # REPAIR
-# Hold is repaired at both corners with a small margin, and with the delay cells (HB*) that flow.mk
-# leaves usable, since the SRAM inputs need 50 ps of hold each.
-export HOLD_SLACK_MARGIN = 5
+# Hold is repaired at both corners, with the delay cells (HB*) that flow.mk leaves usable, since the
+# SRAM inputs need 50 ps of hold each. The margins cover what extraction added to the global-route
+# estimate in run full2: 23.8 ps of setup at SS, 2.8 ps of hold at FF, and slews of up to 425 ps
+# against 227 on long ingress wires.
+export SETUP_SLACK_MARGIN = 25
+export HOLD_SLACK_MARGIN = 10
+export SLEW_MARGIN = 20
 export SKIP_REPORT_METRICS = 1
 
 # FINAL REPORT

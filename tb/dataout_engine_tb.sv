@@ -1200,8 +1200,10 @@ module dataout_engine_tb;
     -> edge_done;
   end
 
+  // A clock that starts high falls at time 0, ahead of the first rising edge. Inputs are driven
+  // only from the first falling edge after time 0, so that a one-cycle reset is still sampled.
   always @(negedge clk)
-    if (model != null)
+    if (model != null && $realtime > 0)
       drive();
 
   // The test thread runs after the bench has observed each rising edge.
