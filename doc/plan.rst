@@ -302,6 +302,9 @@ Power
   the macro, which join the M9 mesh. M8 runs only over the macros: pdngen could not join the M2 rails to M9
   through a block-wide M8 layer.
 - M3 to M7 carry signals only, apart from the via stacks.
+- Where a row begins under an M9 strap beside a macro's halo, as north of the staging pair, pdngen drops single
+  V8 cuts on the sliver of rail under the strap, within the V8 spacing of the macro grid's arrays.
+  ``flow/pdn_cleanup.tcl`` removes them after pdngen, and the rail reaches its net at the next strap.
 
 Static IR budget
 ~~~~~~~~~~~~~~~~
