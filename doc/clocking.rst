@@ -55,8 +55,8 @@ After the tree
 ~~~~~~~~~~~~~~
 
 - A flop behind a clock gate sees the gate's delay, about 35 ps at SS, which a flop on the register
-  tree does not. Each leaf net of the register tree therefore gets one SLVT ``BUFx6f`` between it and
-  its flops.
+  tree does not. Each leaf net of the register tree whose flops arrive more than 10 ps before the gated
+  flops' mean therefore gets one SLVT ``BUFx6f`` between it and its flops.
 - Each SRAM clock pin gets an SLVT ``BUFx12f`` of its own, placed beside the pin. The pin's 25 fF
   stays off the tree, so the flops on the net that takes the buffer keep their arrival.
 - The buffer joins a net of the register tree that is reached from the trunk without a clock gate.
@@ -71,8 +71,8 @@ After the tree
   arrival at the registers, which exists only now. The flow has unset ``SDC_FILE`` by this step, so
   the hook reads the path from ``CTS_SDC_FILE``. ``flow/scan_enable.tcl`` then frees ``scan_en``
   again, as after the floorplan, so that shift paths get hold repair.
-- Setup and hold are repaired at both corners, with 5 ps of hold margin and the HB delay cells
-  allowed, and the design is legalized again.
+- Setup and hold are repaired at both corners, with margins of 25 ps for setup and 10 ps for hold and
+  the HB delay cells allowed, and the design is legalized again.
 
 Routing
 ~~~~~~~

@@ -7,45 +7,50 @@ recovery R2Ts and reissued R2Ts to the transmit PDU builder. It is one flat bloc
 about 50,000 standard cells and 16 SRAM macros, full scan and clock gating, and its clock enters at the
 north-east corner.
 
-**Status: not signed off.** The design has been taken to GDS once (run `full2`) and sign-off has run in full
-on it in every mode at SS, TT and FF; its verdict is SIGNOFF FAIL. Each miss stands in `signoff/pending` with its
-figure. The RTL is frozen at commit 3fb0748, and the outline is fixed from the routed cell area of `full2`
-(`doc/plan.rst`, RTL freeze).
+**Status: not signed off.** The design has been taken to GDS twice (runs `full2` and `close1`), and sign-off has
+run in full on run `close1` in every mode at SS, TT and FF; its verdict is SIGNOFF FAIL. Setup and hold are met in
+every mode and corner. The misses left are slew on nets across the context banks, clock slew at four flops,
+single V8 cuts beside the macro grid, the RTL comparison of the R2T request stage, and four of the project's own
+figures. Each stands in `signoff/pending` with its figure. The RTL is frozen at commit 3fb0748, and the outline is
+fixed from the routed cell area of `full2` (`doc/plan.rst`, RTL freeze).
 
 <img src="runs/routed.png" width="450" alt="routed layout">
 
-Routed layout of run `full2`, drawn from its GDS by `flow/route_picture.py`, M4 to M7 and the M9 straps: context banks along the south edge with M6 (red)
-running over them, staging in the south-east, hash ways in the north-west, the event queue in the north centre.
+Routed layout of run `close1`, drawn from its GDS by `flow/route_picture.py`, M4 to M7 and the M9 straps: context
+banks along the south edge with M6 (red) running over them, staging in the south-east, hash ways in the north-west,
+the event queue in the north centre.
 
 ## Targets and results
 
 | Item | Target | Measured | Run |
 |---|---|---|---|
-| Setup at SS | 1111 ps, 30 ps uncertainty | -23.8 ps in func and capture, 4 endpoints; shift met | `full2`, sign-off |
-| Setup at TT and FF | met | met in every mode | `full2`, sign-off |
-| Hold at FF | closed | -2.8 ps, 7 endpoints on scan shift paths | `full2`, sign-off |
-| Hold at SS and TT | closed | met | `full2`, sign-off |
-| Insertion delay | 350 ps | 390.5 ps at SS, 291.2 ps at FF (extracted) | `full2`, `scripts/clock_report.tcl` |
-| Skew | 80 ps | 98.7 ps at SS, 85.3 ps at FF (extracted) | `full2`, `scripts/clock_report.tcl` |
-| Hold buffers | under 10% of cell area | 6.29% | `full2`, `scripts/cell_mix.tcl` |
-| SLVT share | at most 28% of cells | 15.67% | `full2`, `scripts/cell_mix.tcl` |
-| Outline | 1.6:1, 54% | 54.46% of the pre-freeze core 291.3 x 182.0 um; frozen core 292.464 x 182.790 um | `full2`, `scripts/cell_mix.tcl` |
-| Cells | about 50,000 | 53,064 synthesized at `R2T_DEPTH` 32; 64,673 routed without taps | `full2` |
-| Static IR | 3% per rail | not computed (three trunk buffers off the supply nets) | `full2`, sign-off |
-| DRC | no class beyond a stock block's | 3 rules, 72 markers in 114 of 570 windows | `full2`, sign-off |
-| Scan chains | every flop, pattern shifted through | 16 chains, 15,208 flops, pass | `full2`, `scripts/scan_shift_sim.py` |
-| Control outputs after reset | none unknown | none | `full2`, `scripts/xcheck_sim.py` |
-| Gate simulation | all bench runs | 20 of 24; the one-cycle reset runs hang | `full2`, sign-off |
-| Payload throughput | 1000 beats per kcycle | 1000 | `full2`, sign-off bench |
-| Header rate | 500 per kcycle | 500 | `full2`, sign-off bench |
+| Setup at SS | 1111 ps, 30 ps uncertainty | +6.9 ps in func and capture, +5,429.8 ps in shift | `close1`, sign-off |
+| Setup at TT and FF | met | +229.6 ps and +316.2 ps | `close1`, sign-off |
+| Hold at SS, TT and FF | closed | +23.4, +13.0 and +2.1 ps | `close1`, sign-off |
+| Slew | 227 ps (SDC) | 18 pins over at SS, worst 426 ps | `close1`, sign-off |
+| Clock slew | 60 ps at TT | 84.1 ps at 4 flops | `close1`, sign-off |
+| Insertion delay | 350 ps | 353.0 ps at SS, 260.7 ps at FF (extracted) | `close1`, `scripts/clock_report.tcl` |
+| Skew | 80 ps | 76.0 ps at SS, 65.7 ps at FF (extracted) | `close1`, `scripts/clock_report.tcl` |
+| Hold buffers | under 10% of cell area | 8.66% | `close1`, `scripts/cell_mix.tcl` |
+| SLVT share | at most 28% of cells | 15.24% | `close1`, `scripts/cell_mix.tcl` |
+| Outline | 1.6:1, 54% | 54.55% of the frozen core 292.464 x 182.790 um | `close1`, `scripts/cell_mix.tcl` |
+| Cells | about 50,000 | 52,526 synthesized at `R2T_DEPTH` 32; 67,416 routed without taps | `close1` |
+| Static IR | 3% per rail | 2.29% VDD, 2.27% VSS | `close1`, sign-off |
+| DRC | no class beyond a stock block's | 12 V8 markers in 114 of 570 windows | `close1`, sign-off |
+| Scan chains | every flop, pattern shifted through | 16 chains, 15,202 flops, pass | `close1`, `scripts/scan_shift_sim.py` |
+| Control outputs after reset | none unknown | none | `close1`, `scripts/xcheck_sim.py` |
+| Gate simulation | all bench runs | 24 of 24 | `close1`, sign-off |
+| RTL comparison | final netlist matches the RTL | 464 registers of the R2T request stage differ | `close1`, sign-off |
+| Payload throughput | 1000 beats per kcycle | 1000 | `close1`, sign-off bench |
+| Header rate | 500 per kcycle | 500 | `close1`, sign-off bench |
 | Header to first write | at most 9 cycles | 8 (TTT and hash paths) | bench, `+test=same_task`, `+test=unsolicited` |
-| Coverage | 90% lines and branches | passed | `full2`, sign-off |
-| Mutants | 26 of 30, 14 of 20 | passed | `full2`, sign-off |
-| Power | | 121.1 mW in the workload | `full2`, sign-off |
-| Sign-off | SIGNOFF PASS at both corners | SIGNOFF FAIL | `full2` |
+| Coverage | 90% lines and branches | passed | `close1`, sign-off |
+| Mutants | 26 of 30, 14 of 20 | passed | `close1`, sign-off |
+| Power | | 121.1 mW in the workload | `close1`, sign-off |
+| Sign-off | SIGNOFF PASS at both corners | SIGNOFF FAIL | `close1` |
 
 The run records are in `runs/` (`runs/runs.csv` holds the table of runs, `runs/full2.rst` the first full pass,
-`runs/full2_paths.txt` the worst path of each mode).
+`runs/close1.rst` the second, and `runs/close1_paths.txt` the worst path of each mode).
 
 ## Documents
 
