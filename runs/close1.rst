@@ -88,6 +88,16 @@ removal of the nine V8 cuts. Detailed routing of the 2,555 changed nets reached 
 38 GB at 40% of its first pass, both with the routed database's guides kept and with only the changed nets'
 guides, and was stopped. We did not find why, and the stage is not in the flow.
 
+Clean checkout
+--------------
+
+``make signoff`` ran in a fresh clone of commit 602d5cb with an empty ``HOME``, on 8 threads (run ``clean2``,
+variant ``base``). It was started through global routing, held there while run close1 routed, since two
+detailed routes at 30 GB each do not fit in memory together (one was killed for it), and then run again in the
+same tree. It rebuilt the design to GDS, ran sign-off and the own scripts, and exited non-zero. Its sign-off
+verdict, failing items and own figures equal those of close1 above (insertion 353.0 ps, skew 76.0 ps, hold
+buffers 8.66%, utilization 54.55%). Its stale pending rows are those of commit 602d5cb.
+
 Unchecked
 ---------
 

@@ -19,3 +19,4 @@ full1c,uncommitted,detailed placement,-83.1,-96.8,-14.8,18036 horizontal after 2
 full1,2d25afb,clock tree (global route stopped in repair),3.8,,3.5,0 (661 after 2 iterations),not run,,,slack after the tree's repair; rows cut in the context channels; port flops fixed before placement; clock 384 ps and 112 ps at SS (estimate)
 full2,32e5bc5,GDS and full sign-off,-23.8,-41.8,-2.8,0,72 markers in 3 rules (114 of 570 windows),10997.2,64673,sign-off figures in all modes; clock 390.5 ps and 98.7 ps at SS extracted; SIGNOFF FAIL
 close1,602d5cb,GDS and full sign-off,6.9,0.0,2.1,0,12 markers in 2 rules (114 of 570 windows),11288.9,67416,bench drives nothing at time 0; state encoding kept; repair margins; clock 353.0 ps and 76.0 ps at SS extracted; SIGNOFF FAIL
+clean2,602d5cb,GDS and full sign-off from a clean clone,6.9,0.0,2.1,0,12 markers in 2 rules (114 of 570 windows),11288.9,67416,make signoff in a fresh clone; figures equal close1; SIGNOFF FAIL
