@@ -230,12 +230,15 @@ Estimate before layout                   10,929 um2 of routed cells
 Routed cell area, run ``full2``          10,997 um2 of cells and 155 um2 of taps
 Macro area                               17,719 um2
 Core area at 54%                         (10,997 + 155 + 17,719) / 0.54 = 53,465 um2
-Core width x height at 1.6:1             292.464 x 182.790 um (53,459 um2)
-Die width x height, 2.16 um margin       296.784 x 187.110 um (55,531 um2)
+Die area at 54%, 2.16 um margin         about 55,531 um2
+Die width x height at 1.6:1              298.080 x 186.300 um (55,532 um2)
+Core width x height                      293.760 x 181.980 um (53,459 um2)
 =======================================  =====================================
 
-The width is a whole number of sites (0.054 um) and the height of rows (0.270 um). Run ``full2`` itself was
-built on the earlier outline of 291.330 x 181.980 um, where its routed cells and macros fill 54.46%.
+Integration sees the die, so the die is the 1.6:1 rectangle. Its width less the margins is a whole number of
+sites (5,440 of 0.054 um) and its height less the margins a whole number of rows (674 of 0.270 um). Runs
+``close1`` and before used a core of 292.464 x 182.790 um at 1.6:1, whose die was 1.586:1. Run ``full2`` itself
+was built on the earlier outline of 291.330 x 181.980 um, where its routed cells and macros fill 54.46%.
 
 Placement
 ~~~~~~~~~
@@ -244,7 +247,9 @@ The layout follows the data flow: ingress on the west edge, the header pipeline 
 placement out on the east edge, and setup and R2Ts on the north edge.
 
 - No macro touches the west edge. A channel of 15 um along it holds the ingress port flops under the 431 ``rx_``
-  pins, which spread over the whole edge on M4 and M6, headers in the upper half and payload in the lower half.
+  pins on M4 and M6. The pins lie north of the context bank row, payload nearest the middle band and headers
+  beside the hash ways. Where the payload pins stood beside the bank row, as up to run ``close1``, its nets ran
+  east over the banks, where no repeater can stand, and broke the slew limit.
 - South edge, west to east from the channel: context banks 0 to 3 as four mirrored pairs, each 16.72 + 12 + 16.72
   = 45.44 um wide with the pins of both macros facing the 12 um channel between them. The four pairs end
   15 + 4 x 45.44 = 196.8 um from the core's west edge. The channels have no rows, so the read multiplexers and
@@ -259,7 +264,7 @@ placement out on the east edge, and setup and R2Ts on the north edge.
   event queue, and the R2T scheduler fills the north-east under the ``r2t_`` pins.
 - The middle band between the context banks (84 um high) and the hash ways (42 um high) is 181 - 84 - 42 = 55 um
   high on the west side and carries the pipeline from ingress past the context read data to S5 and S6.
-- Pins: ``rx_hdr_`` upper west, ``rx_data_`` lower west, ``setup_`` north-west, ``rst_n`` and scan above the event
+- Pins: ``rx_hdr_`` and ``rx_data_`` west above the context banks, ``setup_`` north-west, ``rst_n`` and scan above the event
   queue, ``r2t_`` north-east, ``place_`` east above the staging macros, ``clk`` at the north-east corner. West and
   east pins use M4 and M6, north pins M5 and M7.
 - Macros have halos of 1 um and are placed R0 or MY only, so their pins stay on M4 in the track direction.
@@ -327,8 +332,13 @@ Scan
 The flow swaps every flop for its scan twin after floorplan and stitches 16 chains after a rough placement. The
 flops are cut into 16 vertical strips of equal count, west to east, and each chain runs south down the west half of
 its strip and back north, so both ends lie near the scan pins on the north edge. At about 12,900 flops a chain holds
-about 800. ASAP7 scan flops have only QN, so every stage inverts. The flow writes the chain order with the results
-of the placement stage.
+about 800. ASAP7 scan flops have only QN, so every stage inverts.
+
+Once the clock tree is built, each chain is ordered again by clock leaf, before timing repair. It keeps its flops
+and its ends, and the flops on one leaf net follow one another, so that most shift paths launch and capture on the
+same leaf and need no hold buffer. In run ``close1``, stitched by location only, 7,290 of the 9,160 hold buffers
+named ``hold*`` fed scan inputs. The flow writes the chain order with the results, once after placement and again
+after the tree.
 
 Budgets
 -------

@@ -41,7 +41,7 @@ export SYNTH_MEMORY_MAX_BITS = 16384
 # FLOORPLAN
 # The outline is fixed at RTL freeze from the routed cell area of the first full pass, at 54% and
 # 1.6:1. Without CORE_SIZE, floorplan.tcl sizes the core from the synthesized area.
-export CORE_SIZE = 292.464x182.790
+export CORE_SIZE = 293.760x181.980
 export CORE_TARGET_UTILIZATION = 54
 export CORE_ASPECT = 1.6
 export CORE_MARGIN_UM = 2.16
@@ -83,9 +83,9 @@ export CTS_ARGS = -clk_nets clock_root -sink_clustering_enable -repair_clock_net
 
 # REPAIR
 # Hold is repaired at both corners, with the delay cells (HB*) that flow.mk leaves usable, since the
-# SRAM inputs need 50 ps of hold each. The margins cover what extraction added to the global-route
-# estimate in run full2: 23.8 ps of setup at SS, 2.8 ps of hold at FF, and slews of up to 425 ps
-# against 227 on long ingress wires.
+# SRAM inputs need 50 ps of hold each. The margins cover what sign-off's extraction took from the
+# flow's estimate after global-route repair in run close1: 19.4 ps of setup at SS (26.3 to 6.9) and
+# 7.9 ps of hold at FF (10.0 to 2.1), with 2 ps kept over the latter.
 export SETUP_SLACK_MARGIN = 25
 export HOLD_SLACK_MARGIN = 10
 export SLEW_MARGIN = 20
