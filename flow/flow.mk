@@ -19,7 +19,7 @@ ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 ORFS = $(ORFS_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)' $(FLOW_ARGS)
 ORFS_ROUTE = $(ORFS_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE_ROUTE)' $(FLOW_ARGS)
 
-.PHONY: synth cell-report floorplan global-place place cts global-route route finish place-report check-floorplan congestion picture run ci-flow flow-clean
+.PHONY: synth cell-report floorplan global-place place cts global-route route finish place-report check-floorplan congestion bank-crossings picture run ci-flow flow-clean
 
 synth:
 	$(ORFS) synth
@@ -74,6 +74,14 @@ finish: route
 congestion:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/congestion.tcl > $(FLOW_REPORTS)/congestion_placed.log
 	sed -n '/Final congestion report/,/^Total/p' $(FLOW_REPORTS)/congestion_placed.log
+
+CROSSING_ODB ?= $(FLOW_RESULTS)/5_1_grt.odb
+CROSSING_LIMIT_UM ?= 30
+
+bank-crossings:
+	CROSSING_ODB=$(CROSSING_ODB) CROSSING_LIMIT_UM=$(CROSSING_LIMIT_UM) openroad -exit -no_init -no_splash -threads 2 \
+	  $(CURDIR)/flow/bank_crossings.tcl > $(FLOW_REPORTS)/bank_crossings.log 2>&1; \
+	  status=$$?; grep '^bank_crossings' $(FLOW_REPORTS)/bank_crossings.log; exit $$status
 
 PICTURE_ODB ?= $(FLOW_RESULTS)/3_place.odb
 

@@ -37,6 +37,7 @@ proc macro_box {master_name} {
 lassign [macro_box fakeram_256x64] - - hash_east -
 lassign [macro_box fakeregfile_128x64] event_west - event_east -
 lassign [macro_box fakeram7_64x256] - - - staging_top
+lassign [macro_box fakeram_256x128] - - - context_top
 
 # Spreads the ports evenly over an edge from one coordinate to another, in the order given, and
 # alternates the two layers of that edge.
@@ -64,11 +65,18 @@ proc spread_pins {names edge from to} {
 }
 
 # WEST: INGRESS
-# Payload in the lower half, headers in the upper half, rx_active between them.
-set middle [expr {$die_height / 2}]
-spread_pins [ports_like rx_data*] west 2 [expr {$middle - 1}]
-spread_pins [ports_like rx_active] west [expr {$middle - 1}] [expr {$middle + 1}]
-spread_pins [ports_like rx_hdr_*] west [expr {$middle + 1}] [expr {$die_height - 2}]
+# All rx_ pins lie north of the context bank row, payload nearest the middle band and headers beside
+# the hash ways, rx_active between them. With the payload on the lower half of the edge, its nets ran
+# east along the south edge over the banks, where no repeater can stand, and broke the slew limit.
+set ingress_bottom [expr {$context_top + 2}]
+set ingress_top [expr {$die_height - 2}]
+set payload [ports_like rx_data*]
+set headers [ports_like rx_hdr_*]
+set ingress_step [expr {($ingress_top - $ingress_bottom) / double([llength $payload] + [llength $headers] + 1)}]
+set payload_top [expr {$ingress_bottom + $ingress_step * [llength $payload]}]
+spread_pins $payload west $ingress_bottom $payload_top
+spread_pins [ports_like rx_active] west $payload_top [expr {$payload_top + $ingress_step}]
+spread_pins $headers west [expr {$payload_top + $ingress_step}] $ingress_top
 
 # NORTH: TASK SETUP, RESET AND TEST, R2T OUT
 # Setup pins sit between the hash ways and the event queue, so their port flops are not held off

@@ -55,27 +55,62 @@ proc output_flop {net} {
   return ""
 }
 
-set moved 0
+# Flops at closely spaced pins would overlap, so each takes the first column from the edge inwards
+# in which it clears the flop placed before it. Pins are taken in order along their edge.
+set die [$block getDieArea]
+set column_gap [expr {round(0.2 * $dbu)}]
+set ports {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND} || [regexp {^(clk|rst_n|scan_)} [$bterm getName]] || [$bterm getNet] eq "NULL"} {
     continue
   }
+  set box [$bterm getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {$pin_x <= [$die xMin] + $dbu} {
+    set edge west
+  } elseif {$pin_x >= [$die xMax] - $dbu} {
+    set edge east
+  } elseif {$pin_y >= [$die yMax] - $dbu} {
+    set edge north
+  } else {
+    set edge south
+  }
+  lappend ports [list $bterm $edge $pin_x $pin_y [expr {$edge in {west east} ? $pin_y : $pin_x}]]
+}
+
+set moved 0
+set columns 0
+set column_ends [dict create]
+foreach port [lsort -integer -index 4 $ports] {
+  lassign $port bterm edge pin_x pin_y
   if {[$bterm getIoType] eq "INPUT"} {
     set flops [input_flops [$bterm getNet]]
   } else {
     set flops [output_flop [$bterm getNet]]
   }
-  set box [$bterm getBBox]
-  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
   foreach flop $flops {
     set master [$flop getMaster]
-    set x [expr {min(max($pin_x - [$master getWidth] / 2, [$core xMin] + $inset), [$core xMax] - $inset - [$master getWidth])}]
-    set y [expr {min(max($pin_y - [$master getHeight] / 2, [$core yMin] + $inset), [$core yMax] - $inset - [$master getHeight])}]
+    set width [$master getWidth]
+    set height [$master getHeight]
+    set x [expr {min(max($pin_x - $width / 2, [$core xMin] + $inset), [$core xMax] - $inset - $width)}]
+    set y [expr {min(max($pin_y - $height / 2, [$core yMin] + $inset), [$core yMax] - $inset - $height)}]
+    set along [expr {$edge in {west east} ? $y : $x}]
+    set extent [expr {$edge in {west east} ? $height : $width}]
+    set depth [expr {$edge in {west east} ? $width : $height}]
+    for {set column 0} {[dict exists $column_ends $edge,$column] && [dict get $column_ends $edge,$column] > $along} {incr column} {}
+    dict set column_ends $edge,$column [expr {$along + $extent}]
+    set columns [expr {max($columns, $column + 1)}]
+    set offset [expr {$column * ($depth + $column_gap)}]
+    switch $edge {
+      west {set x [expr {$x + $offset}]}
+      east {set x [expr {$x - $offset}]}
+      north {set y [expr {$y - $offset}]}
+      south {set y [expr {$y + $offset}]}
+    }
     $flop setLocation $x $y
     $flop setPlacementStatus FIRM
     incr moved
   }
 }
-puts "Port flops: $moved moved to their pins"
-
+puts "Port flops: $moved moved to their pins, in up to $columns columns"
