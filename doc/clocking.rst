@@ -56,7 +56,9 @@ After the tree
 
 - A flop behind a clock gate sees the gate's delay, about 35 ps at SS, which a flop on the register
   tree does not. Each leaf net of the register tree whose flops arrive more than 10 ps before the gated
-  flops' mean therefore gets one SLVT ``BUFx6f`` between it and its flops.
+  flops' mean therefore gets SLVT ``BUFx6f`` buffers between it and its flops, each driving at most 16
+  flops within 20 um. In run ``close1`` one such buffer drove all 12 flops of its leaf, 40 um apart, and
+  broke the clock slew limit at TT.
 - Each SRAM clock pin gets an SLVT ``BUFx12f`` of its own, placed beside the pin. The pin's 25 fF
   stays off the tree, so the flops on the net that takes the buffer keep their arrival.
 - The buffer joins a net of the register tree that is reached from the trunk without a clock gate.
@@ -67,12 +69,17 @@ After the tree
   and the tree below it. The arrivals are the late ones of the slower corner with the placement's
   wire estimate, and only the net under trial is estimated again. The flow log gives one line per
   SRAM clock pin with its net, distance and offset.
+- Each scan chain is ordered again by clock leaf (``flow/scan_order.tcl``), so that shift neighbours
+  share a leaf net and their paths need no hold buffer. Chains keep their flops and their ends.
 - The SDC is read again with ``clock_tree_built`` set. The port budgets count from the mean clock
   arrival at the registers, which exists only now. The flow has unset ``SDC_FILE`` by this step, so
   the hook reads the path from ``CTS_SDC_FILE``. ``flow/scan_enable.tcl`` then frees ``scan_en``
   again, as after the floorplan, so that shift paths get hold repair.
 - Setup and hold are repaired at both corners, with margins of 25 ps for setup and 10 ps for hold and
-  the HB delay cells allowed, and the design is legalized again.
+  the HB delay cells allowed, and the design is legalized again. The margins are what sign-off's
+  extraction took from the flow's estimate after global-route repair in run ``close1``: setup 26.3 ps
+  in the flow against 6.9 ps at sign-off (SS), hold 10.0 ps against 2.1 ps (FF). The hold margin keeps
+  2 ps over that difference of 7.9 ps.
 
 Routing
 ~~~~~~~

@@ -34,7 +34,11 @@ foreach pin [all_registers -clock_pins] {
 }
 set gated_mean [expr {[tcl::mathop::+ {*}$gated_arrivals] / [llength $gated_arrivals]}]
 
+# Each balance buffer drives at most 16 flops within 20 um. One that drove 12 flops over 40 um in
+# run close1 broke the clock slew limit at TT.
 set leaf_master [$db findMaster BUFx6f_ASAP7_75t_SL]
+set balance_sinks 16
+set balance_span [expr {20 * [$block getDbUnitsPerMicron]}]
 set leaf_buffers 0
 foreach net [$block getNets] {
   set driver [$net getFirstOutput]
@@ -55,22 +59,25 @@ foreach net [$block getNets] {
   if {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] > $gated_mean - 10.0} {
     continue
   }
-  set xs [lmap iterm $flops {lindex [$iterm getAvgXY] 1}]
-  set ys [lmap iterm $flops {lindex [$iterm getAvgXY] 2}]
-  set buffer [odb::dbInst_create $block $leaf_master leaf_balance_buffer_$leaf_buffers]
-  $buffer setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-  $buffer setPlacementStatus PLACED
-  set output [odb::dbNet_create $block leaf_balance_$leaf_buffers]
-  $output setSigType CLOCK
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $output
-  foreach iterm $flops {
-    $iterm disconnect
-    $iterm connect $output
+  foreach group [split_sinks [lmap iterm $flops {concat $iterm [lrange [$iterm getAvgXY] 1 2]}] $balance_sinks $balance_span] {
+    set x [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / [llength $group]}]
+    set buffer [odb::dbInst_create $block $leaf_master leaf_balance_buffer_$leaf_buffers]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block leaf_balance_$leaf_buffers]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    foreach sink $group {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $output
+    }
+    incr leaf_buffers
   }
-  incr leaf_buffers
 }
-puts "Clock tree: $leaf_buffers register tree leaves given one more buffer, gated flops' mean\
+puts "Clock tree: $leaf_buffers balance buffers on early register tree leaves, gated flops' mean\
 [format %.1f $gated_mean] ps"
 
 # SRAM CLOCK PINS
@@ -214,6 +221,8 @@ foreach name $sram_clock_pins buffer $sram_buffers {
   puts "Clock tree: $name by [$buffer getName] on [$net getName], [format %.1f $distance] um away,\
 [format %+.1f $best_offset] ps from the flops' mean, $verdict 15 ps"
 }
+
+source $::env(FLOW_DIR)/scan_order.tcl
 
 # CONSTRAINTS
 # Port budgets count from the mean clock arrival, which exists only now, so the SDC is read again with

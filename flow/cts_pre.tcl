@@ -36,12 +36,12 @@ set_wire_rc -clock -layers {M6 M7}
 # CLOCK GATES
 # A gate drives up to 400 flops spread over 100 um, and the tree builder gave each such gate a
 # subtree of five levels and padded the ungated branches to match. Each gate is therefore cloned
-# until every copy drives at most 24 flops within 30 um, and the copies are placed at their flops'
-# centre. They then serve as the leaf drivers of one tree, and the tree builder is given only the
+# until every copy drives at most 16 flops within 20 um, and the copies are placed at their flops'
+# centre. Copies of up to 24 flops within 30 um took 50 ps at SS on the latest path of run close2. They then serve as the leaf drivers of one tree, and the tree builder is given only the
 # root net (CTS_ARGS), so no gate gets a subtree of its own. Every copy shares the enable and test
 # enable of its original, so the function is unchanged.
-set gate_sinks 24
-set gate_span [expr {30 * [$block getDbUnitsPerMicron]}]
+set gate_sinks 16
+set gate_span [expr {20 * [$block getDbUnitsPerMicron]}]
 set gate_master [$db findMaster ICGx4_ASAP7_75t_SL]
 
 proc split_sinks {sinks limit span} {
@@ -121,8 +121,8 @@ set trunk_spacing [expr {120 * $dbu}]
 set trunk_length [expr {abs($pin_x - $centre_x) + abs($pin_y - $centre_y)}]
 set span_count [expr {max(1, int(ceil(double($trunk_length) / $trunk_spacing)))}]
 
-# Trunk nets get twice the spacing, the rule that the tree builder gives its root nets.
-create_ndr -name clock_trunk -width *1 -spacing *2
+# Trunk nets get twice the width and spacing, for less resistance on their 120 um spans.
+create_ndr -name clock_trunk -width *2 -spacing *2
 set trunk_rule [$block findNonDefaultRule clock_trunk]
 
 set sinks [lmap iterm [$clock_net getITerms] {list [$iterm getInst] [[$iterm getMTerm] getName]}]
