@@ -1,88 +1,218 @@
 Integration notes
 =================
 
-``dataout_engine`` is hardened flat as one rectangular block with a single clock, ``clk``, and a synchronous
-active-low reset, ``rst_n``. These notes are for the chip team that places four instances, one per 200GbE port.
-Port behaviour is specified in the Data-Out engine interface, and the block's floorplan and budgets in the
-Data-Out engine design specification.
+``dataout_engine`` is hardened flat as one rectangular block with one clock, ``clk``, and a synchronous
+active-low reset, ``rst_n``. These notes are for the chip team that places its four instances, one per 200GbE
+port. What is seen at the ports is specified in the Data-Out engine interface, and the floorplan and budgets are
+derived in the Data-Out engine design specification.
 
-Placement in the chip
----------------------
+Measured figures come from run ``close1`` (commit 602d5cb).
 
-- The clock pin is at the north-east corner, on M7, where the chip's clock spine reaches the block. The block's
-  own tree is balanced from that pin, so the chip balances to the pin, and the insertion delay below it is the
-  block's.
-- Port sides follow the neighbours:
+Outline
+-------
 
-  =======================  ===========  ==========================================================
-  Ports                    Side         Neighbour
-  =======================  ===========  ==========================================================
-  ``rx_hdr_``              upper west   TCP receive engine, headers
-  ``rx_data_``             lower west   TCP receive engine, payload
-  ``rx_active``            west         TCP receive engine
-  ``setup_``               north-west   SCSI command processor
-  ``rst_n``, scan          north        Chip reset and test controller
-  ``r2t_``                 north-east   Transmit PDU builder
-  ``place_``               east         Buffer manager, the far neighbour
-  ``clk``                  north-east   Clock spine
-  =======================  ===========  ==========================================================
+The block is a rectangle with its origin at the south-west corner of the die and a margin of 2.16 um from every
+die edge to the core.
 
-- West and east pins are on M4 and M6, north pins on M5 and M7. Signal routing uses M1 to M7, and M8 and M9 hold
-  the power mesh, whose M9 straps are the supply pins.
-- The port budgets outside the block are those of the specification: 500 ps on the west, 445 ps on the north,
-  610 ps on the east, and 40% of the period for reset and scan. They count from the mean clock arrival at the
-  block's port registers.
+==================  ========================  ========================  ===================================
+Outline             Die (um)                  Core (um)                 Use
+==================  ========================  ========================  ===================================
+Plan                298.08 x 186.30           293.76 x 181.98           The outline for the chip floorplan
+Run ``close1``      296.784 x 187.110         292.464 x 182.790         The outline that every measured
+                                                                        figure below was made on
+==================  ========================  ========================  ===================================
 
-Obligations of the neighbours
------------------------------
+The planned die is 55,532 um2 at a width to height ratio of 1.600. The macros stand against the core edges and
+the pin spans follow the macros, so the positions of run ``close1`` below move with the outline, by up to about
+1.3 um.
 
-The interface lists every precondition. These are the ones that shape the neighbours' own design.
+Pins
+----
 
-- The receive engine restarts when ``rx_active`` falls. It drops the payload of every header that the engine had
-  taken and starts both channels again at the first PDU whose header was not taken, from that header and that
-  PDU's first payload beat. It presents headers and payload independently, never making one channel wait for the
-  other.
-- The buffer manager gives credits only while ``place_active`` is high. It returns its initial credits (at most
-  255) when ``place_active`` rises, one credit for each write afterwards, and takes all its credits back when
-  ``place_active`` falls. Its initial credits must cover its own return latency plus three cycles to sustain one
-  write per cycle.
-- The command processor waits for ``setup_abort_done`` for an aborted task, or for the write with ``place_last``
-  for a completed one, before it reuses the task slot or its buffer. It gives each reuse of a slot a new tag, sends
-  a task's setup before any of its Data-Out reaches the receive engine's output, and treats every task as lost
-  after a reset of the engine. Its task timer recovers a lost sequence tail with an R2T SNACK or an abort.
-- A neighbour that is reset while the engine runs must either keep its side of the protocol across its reset or
-  have the engine reset with it.
+Pins are placed by ``flow/pins.tcl``. West and east pins alternate between M4 and M6, north pins between M5 and
+M7, and each group is spread evenly over its span in the dictionary order of the port names (``rx_data[0]``,
+``rx_data[1]``, and so on, then ``rx_data_last``, ``rx_data_ready``, ``rx_data_valid``), from south to north on
+the west and east edges and from west to east on the north edge.
+
+=====================  =======  ==========================================  ========================================
+Ports                  Edge     Span                                        Neighbour
+=====================  =======  ==========================================  ========================================
+``rx_data``,           west     From 2 um above the context bank row        TCP receive engine, payload
+``rx_data_*``                   upward, lowest on the edge
+``rx_active``          west     One slot between payload and headers        TCP receive engine
+``rx_hdr_*``           west     Above ``rx_active``, up to 2 um below the   TCP receive engine, headers
+                                die's north edge
+``setup_*``            north    From 1 um east of the hash ways to 1 um     SCSI command processor
+                                west of the event queue
+``rst_n``, ``scan_*``  north    Over the event queue                        Chip reset and test controller
+``r2t_*``              north    From 1 um east of the event queue to 4 um   Transmit PDU builder
+                                west of the north-east corner
+``place_*``            east     From 2 um above the staging macros to 2 um  Buffer manager, the far neighbour
+                                below the die's north edge
+``clk``                north    2 um west of the north-east corner, on M7   Chip clock spine
+=====================  =======  ==========================================  ========================================
+
+In the plan the 431 ``rx_`` pins lie on the west edge from about y = 88 um (2 um above the top of the context
+banks at 86.16 um) to about y = 184 um, with the payload pins lowest, ``rx_active`` next and the header pins
+highest. Run ``close1`` was routed with the earlier pin plan, with ``rx_data`` on the lower half of the west edge
+from y = 2.17 to 92.36 um, ``rx_active`` at 93.56 um and ``rx_hdr_`` from 94.81 to 184.86 um. There the payload
+nets ran east over the context banks, where no repeater can stand, and broke the slew limit, which is why the
+pins move.
+
+Other pin positions of run ``close1``:
+
+==================  ==========================  ==========
+Ports               Position (um)               Layers
+==================  ==========================  ==========
+``setup_*``         x = 109.16 to 164.27        M5, M7
+``rst_n``, scan     x = 165.80 to 194.90        M5, M7
+``r2t_*``           x = 196.62 to 292.48        M5, M7
+``place_*``         y = 51.13 to 184.91         M4, M6
+``clk``             x = 294.80                  M7
+==================  ==========================  ==========
+
+Inside the block, signals are routed on M2 to M7, M1 and M2 carry the follow-pin rails, M8 holds supply straps
+over the macros and M9 the supply mesh, so we count the whole area as blocked for chip routing on M1 to M9.
+
+Clock
+-----
+
+``clk`` enters at the north-east corner, where the chip's clock spine reaches the block, and the block's own
+tree is balanced from that pin. The chip balances its tree to the pin, counting the block's insertion delay below
+it:
+
+===========================================  ===========  ===========
+Insertion delay from the ``clk`` pin         SS           FF
+===========================================  ===========  ===========
+Latest sink, extracted, run ``close1``       353.0 ps     260.7 ps
+===========================================  ===========  ===========
+
+``scripts/clock_report.tcl`` measures these on sign-off's extracted parasitics. The specification's limit is
+350 ps, so the block is 3.0 ps over it at SS, and this miss stands in the sign-off pending list. The figure
+includes the SRAM clock pins, whose loads come from the typical-only macro views (see Estimates).
+
+Port budgets
+------------
+
+Every port is registered at the block edge, and every budget counts from the mean clock arrival at the block's
+registers. A neighbour's input must arrive at the pin no later than the budget after that edge, and no earlier
+than the edge itself. An output leaves the block so that the neighbour has the budget for its wire and its own
+setup. The budgets come from the specification's locked limits and are set in ``constraints/dataout_engine.sdc``.
+
+====================================  ===================  ===================  ========================
+Ports                                 func and capture     shift                Driver and load
+                                      (1,111 ps)           (10,000 ps)
+====================================  ===================  ===================  ========================
+``rx_*``, west                        500 ps               4,000 ps             ``BUFx2_ASAP7_75t_R``,
+                                                                                5 fF
+``setup_*``, north                    445 ps               4,000 ps             ``BUFx2_ASAP7_75t_R``,
+                                                                                5 fF
+``r2t_*``, north                      445 ps               4,000 ps             ``BUFx2_ASAP7_75t_R``,
+                                                                                5 fF
+``place_*``, east                     610 ps               4,000 ps             ``BUFx2_ASAP7_75t_R``,
+                                                                                10 fF
+``rst_n``, ``scan_en``, ``scan_in``,  445 ps (40%)         4,000 ps (40%)       ``BUFx2_ASAP7_75t_R``,
+``scan_out``                                                                    5 fF
+====================================  ===================  ===================  ========================
+
+Each neighbour must meet the following.
+
+- A neighbour's clock is balanced to the block's registers, so that its launch and capture edges line up with the
+  mean arrival that the budgets count from.
+- Every input is driven at least as strongly as a ``BUFx2_ASAP7_75t_R`` at the pin, and no output sees more than
+  its load, wire included. A longer wire takes a repeater of the chip's own, whose delay counts in the budget.
+- The buffer manager is the far neighbour on the east. Its wire and setup fit in 610 ps, and the block keeps the
+  remaining 471 ps after 30 ps of uncertainty by placing its ``place_`` flops at the east edge.
+- Hold is met by the block with no delay outside it, so a neighbour may launch at the edge itself.
+
+The protocol that each neighbour keeps is listed under Preconditions on the neighbours in the Data-Out engine
+interface.
+
+Power
+-----
+
+The block has two supply nets, ``VDD`` and ``VSS``, and its supply pins are the vertical M9 straps of its mesh
+(``flow/pdn.tcl``): 1.6 um wide, one ``VDD`` and one ``VSS`` strap in every 10.8 um, 5.4 um apart. In run
+``close1`` each net had 27 straps, ``VSS`` at x = 4.86 um and every 10.8 um after, ``VDD`` at x = 10.26 um and
+every 10.8 um after, from y = 2.15 to 184.96 um. Inside the block, via stacks join the straps to the M1 and M2
+follow-pin rails, and M8 straps at the same pitch over each macro join the straps to the M5 straps on the macro's
+M4 supply pins.
+
+The straps stop at the core edge, 2.16 um inside the die. The chip's grid joins them from above, with vias along
+each strap, or by continuing its own M9 straps onto them across the margin at the north and south edges. Every
+strap is fed in sign-off's drop analysis, so the chip should reach all of them.
+
+========================================  ======================================================
+Power figure                              Value
+========================================  ======================================================
+Power in the workload, run ``close1``     121.1 mW at TT in func, of which 98.8 mW is counted
+                                          for the macros (estimate)
+Macro power assumed, per macro            4 mW for ``fakeram_256x128`` and ``fakeram7_64x256``,
+                                          2 mW for ``fakeram_256x64`` and ``fakeregfile_128x64``,
+                                          52 mW for the 16 macros
+Static IR drop, run ``close1``            2.29% on ``VDD`` and 2.27% on ``VSS`` (estimate),
+                                          worst at the event queue macro
+                                          ``recovery/queue_low``, against 3% per rail
+========================================  ======================================================
+
+The workload is the bench's sustained run at one payload beat per cycle, and its activity is counted over the
+window in which traffic is steady. The drop is computed with ideal supplies at the block's M9 straps. In the chip
+the drops of the levels add, so the chip's own drop from its supply pads to these straps must be budgeted on top, within
+the chip's limit.
+
+Reset
+-----
+
+``rst_n`` is synchronous to ``clk`` and the block has no synchronizer on it, so the chip drives it from a flop on
+the same clock, within the budget above. One rising edge of ``clk`` that samples it low is enough, and the clock
+must run during reset. The Reset section of the Data-Out engine interface gives, in one table, what the reset does
+at every port, during reset, the sweep of the memories that follows it, and afterwards.
+
+Two outputs carry the reset to the neighbours that must take part in it:
+
+- ``rx_active`` falls at the first edge that samples ``rst_n`` low, and the receive engine then restarts both
+  channels at the first PDU whose header was not taken. It rises when the sweep ends.
+- ``place_active`` falls at the same edge, and the buffer manager takes back all its credits. It rises with
+  ``rx_active`` when the sweep ends, and the buffer manager then returns its initial credits.
+
+The command processor sees ``setup_ready`` low through reset and the sweep, and treats every task that it had set
+up as lost. A neighbour that is reset while the engine runs must keep its side of these handshakes across its
+reset, or have the engine reset with it.
 
 Scan
 ----
 
-The netlist has 16 chains, from ``scan_in[i]`` to ``scan_out[i]``, each of about one sixteenth of the flops. Every
-stage inverts, because the ASAP7 scan flops have only QN. ``scan_en`` high selects shift, at up to 100 MHz, and also
-opens every clock gate. Capture runs at speed with ``scan_en`` low. The flow writes the order of each chain beside
-its placement results. The SRAM macros are not on the chains.
+The flow swaps every flop for an ``SDFH`` scan flop and stitches 16 chains, chain i from ``scan_in[i]`` to
+``scan_out[i]``. ``flow/scan_stitch.tcl`` writes the order of every chain to ``scan_chains.txt`` with the placement
+results of the run: a line ``chain i scan_in[i] scan_out[i] length`` for each chain, followed by its flops one a
+line, from ``scan_in`` to ``scan_out``. In run ``close1`` the chains held 15,202 flops, 950 in each chain but
+chains 7 and 15, which held 951. The SRAM macros are not on the chains.
 
-Power and IR drop
------------------
+- ``SDFH`` has only the inverted output ``QN``, so every flop of a chain inverts the data it passes on. The test
+  program takes each chain's polarity from the final netlist, where any inverter that the flow put on the way also
+  counts. ``scripts/scan_shift_sim.py`` reads the chains that way and shifts a pattern through all of them.
+- ``scan_en`` high selects shift at up to 100 MHz (10 ns) and also opens every clock gate. Capture runs at speed,
+  1.111 ns, with ``scan_en`` low.
+- Sign-off holds ``scan_en`` at 1 in shift and at 0 in func and capture, so no change of ``scan_en`` is timed
+  there. The flow times it as an input at the functional period with no delay outside
+  (``flow/scan_enable.tcl``), so that its tree to about 17,000 pins is buffered and the shift paths get hold
+  repair. The chip's test controller changes ``scan_en`` at the shift pace, within the 40% budget above.
+- ``rst_n`` acts only while ``scan_en`` is low.
 
-The block takes 3% of the supply per rail as its static IR drop, the specification's limit, measured from its M9
-supply pins. In the chip the drops of the levels add, so the chip level must budget its own drop from the pads to
-the block's pins on top of this 3%. The block's power at the workload is reported with its sign-off run.
+Estimates
+---------
+
+The SRAMs are the kit's abstract macros, with typical-only Liberty views that carry a 10% derate in timing, and
+LEF abstracts without their inner layout. These figures rest on them and are estimates:
+
+- the power in the workload and the macros' share of it, and the static IR drop computed from that power;
+- the insertion delay, as far as the SRAM clock pins count in it;
+- every slack on a path into or out of a macro. The ports are registered, so no port budget rests on them;
+- DRC and LVS inside the macros, which see only the abstracts.
 
 Hand-off views
 --------------
 
-The Makefile builds the hand-off views into ``build/handoff/``:
-
-====================  ===================================================================
-View                  Use
-====================  ===================================================================
-GDS                   Layout for the chip assembly
-LEF                   Abstract: size, pins and obstructions
-Liberty               Timing abstract at the slow and fast corners
-Netlist               Final Verilog netlist, scan included
-SPEF                  Extracted parasitics of the routed block
-SDC                   Constraints of the three modes (func, shift, capture)
-====================  ===================================================================
-
-A clock arrival report lists every SRAM clock pin against the flops that capture its read data. Figures that rest
-on the abstract SRAM models, which have typical timing only, are estimates.
+The hand-off of a routed run is its GDS, a LEF abstract, a timing abstract in Liberty at the slow and fast
+corners, the final netlist, the extracted parasitics, the SDC of the three modes, and the clock arrival report of
+``scripts/clock_report.tcl``, which lists every SRAM clock pin against the flops that capture its read data.

@@ -79,7 +79,7 @@ The ``rx_hdr_``, ``rx_data_``, ``setup_`` and ``r2t_`` channels are valid/ready 
 - Ready may rise and fall in any cycle, whether or not valid is high. The engine's ready outputs do not depend on
   the valid inputs in the same cycle, and its ``r2t_valid`` does not depend on ``r2t_ready``.
 - The engine may hold a ready output low for any number of cycles. It does so while the logic behind it cannot
-  take a transfer, and always from the first edge that samples ``rst_n`` low until the sweep ends.
+  take a transfer, and during reset and the sweep (see Reset).
 
 Placement has no ready. The engine writes only against credit that the buffer manager has given it (see
 Placement). ``setup_abort_done`` is a pulse without handshake and must always be taken.
@@ -348,43 +348,62 @@ Throughput and latency
 Reset
 -----
 
-``rst_n`` is synchronous and active low. Its minimum length is one cycle, that is, one rising edge that samples it
-low. There is one clock and every flop, clock gate and handshake in the block is cleared by that one edge and the
-one after it.
+``rst_n`` is synchronous and active low. Its minimum length is one cycle, that is, one rising edge of ``clk``
+that samples it low, and there is no maximum. One edge is enough because the block has one clock and no handshake
+that has to finish outside it. The edge that samples ``rst_n`` low clears the ready, valid and active outputs, and
+a copy of ``rst_n`` one edge later resets every other flop at the next edge, with every clock gate held open,
+whether ``rst_n`` is still low then or not. The ready outputs are thus low from one edge before the logic behind
+them is reset, and no port takes a transfer while that logic is in reset.
 
-- At the first edge that samples ``rst_n`` low, ``rx_hdr_ready``, ``rx_data_ready``, ``setup_ready``,
-  ``rx_active``, ``place_active``, ``place_valid``, ``place_last``, ``r2t_valid`` and ``setup_abort_done`` go low.
-- The rest of the engine enters reset at the next edge, so no port takes a transfer while the logic behind it is
-  in reset. A transfer whose handshake is sampled at the first low edge is taken, then lost with the rest of the
-  engine's state.
-- Every clock gate is held open while reset acts, so gated registers reset too.
-- All in-flight work is lost: tasks, hash entries, R2T entries, events, staged payload, queued writes and credit.
-  Every task slot is free afterwards.
+Below, edge R is the first edge that samples ``rst_n`` low, edge H the first edge after it that samples ``rst_n``
+high, and edge S the edge at which the sweep ends. The memories hold no reset state, so from edge H the engine
+writes zero to all 256 rows of the context and hash banks. Edge S comes 256 to 260 edges after edge H. A reset
+during the sweep starts it again from the new edge H.
 
-The sweep
-~~~~~~~~~
+A reset of the engine alone leaves its neighbours running, and each port behaves as follows.
 
-The memories hold no reset state. After ``rst_n`` rises, the engine writes zero to all 256 rows of the context and
-hash banks, in 256 cycles. At the end of the sweep ``rx_active``, ``place_active`` and the three ready outputs rise
-at the same edge, no earlier than 256 and no later than 260 edges after the first edge that samples ``rst_n`` high.
-A ready can still be low after that for its own back-pressure. A valid presented during reset or the sweep waits,
-and is taken normally once its ready rises. A reset during the sweep starts it again.
+===========================  ========================================================  =====================================
+Port                         From edge R to edge S                                     From edge S
+===========================  ========================================================  =====================================
+``clk``                      Must run, since reset acts only at its rising edges
+``rst_n``                    Low for edge R at least
+``scan_en``                  Must be low. While it is high, ``rst_n`` has no effect
+``scan_in``                  Ignored
+``scan_out``                 No meaning. The RTL ties it low, and in the netlist it
+                             follows the last flop of its chain
+``rx_hdr_ready``,            Low from edge R                                           High from edge S. Nothing is left to
+``rx_data_ready``,                                                                     hold them low, so a transfer offered
+``setup_ready``                                                                        in cycle S, or held since reset, is
+                                                                                       taken at edge S + 1
+``rx_active``                Low from edge R                                           High from edge S
+``rx_hdr_valid`` and the     A header or beat taken at edge R is lost. From edge R     Taken as usual
+``rx_hdr_`` fields,          the receive engine may withdraw or change what it
+``rx_data_valid``,           presents. It discards the rest of the payload of every
+``rx_data``,                 header taken up to edge R, and restarts both channels at
+``rx_data_last``             the first PDU whose header was not taken, from its
+                             header and its first beat, even when some of its beats
+                             were taken
+``setup_valid``,             A packet taken at edge R is lost. The command processor   Taken as usual. Every slot is free
+``setup_data``               treats every task that it had set up as lost, since no    for a new task with any tag, and
+                             task or event survives, and may withdraw or change what   ``recovery_enable`` is 1
+                             it presents
+``setup_abort_done``         Low from edge R. No abort sent before the reset           Low until an abort sent after reset
+                             completes                                                 completes
+``r2t_valid``                Low from edge R. An R2T whose transfer is sampled at      Low until a task set up after reset
+                             edge R counts as sent. One presented and not taken is     asks for an R2T
+                             withdrawn without a transfer
+``r2t_ready``                Ignored
+``place_valid``,             Low from edge R. A write sampled at edge R is whole,      Low until a PDU taken after reset is
+``place_last``               since a write takes one cycle                             placed against new credit
+``place_active``             Low from edge R. When it falls, the buffer manager takes  High from edge S. The buffer manager
+                             back all its credits                                      then returns its initial credits
+``place_credit``             Ignored, since every credit has been taken back           Counted from cycle S on
+Data outputs of ``setup_``,  No meaning, as whenever their valid or pulse is low
+``r2t_`` and ``place_``
+===========================  ========================================================  =====================================
 
-Neighbours at a reset
-~~~~~~~~~~~~~~~~~~~~~
-
-A reset of the engine alone leaves its neighbours running. They keep the protocol across it as follows.
-
-- Receive engine: when ``rx_active`` falls, every header taken up to and including that edge is lost with its
-  payload. The receive engine discards the rest of those PDUs' payload, and restarts both channels at the first
-  PDU whose header was not taken: its header and its first payload beat, even when some of its beats were taken
-  before the reset.
-- Buffer manager: when ``place_active`` falls, it takes back all its credits. When ``place_active`` rises, it
-  returns its initial credits.
-- Command processor: it treats every task that it had set up as lost, and may use every slot again, with any
-  tag, once ``setup_ready`` rises. No event survives the reset.
-- Transmit PDU builder: an R2T whose handshake is sampled at the first low edge counts as sent. ``r2t_valid`` then
-  falls without a transfer.
+All in-flight work is lost with the engine's state: tasks, hash entries, R2T entries, events, staged payload,
+queued writes and credit.
 
 Scan
 ----
@@ -401,7 +420,7 @@ shift      10 ns       1                Shift through the chains; every clock ga
 capture    1.111 ns    0                One at-speed capture
 =========  ==========  ===============  =========================================================
 
-Reset is synchronous, so ``rst_n`` has no effect while ``scan_en`` is high. The SRAM macros are not on the chains.
+The SRAM macros are not on the chains.
 
 Requests that meet
 ------------------
@@ -465,8 +484,7 @@ Abort with PDUs in flight                      As above. Headers taken later, an
 Same-bank context read and write-back          The read waits; only latency changes
 Credit returned in the cycle of a write        Both counted
 Register write and headers in flight           Headers taken before the write may see either value
-Reset in mid-transfer                          As under Reset. No partial write: a write is one cycle, and
-                                               ``place_valid`` is low from the first low edge
+Reset in mid-transfer                          As under Reset
 =============================================  ====================================================================
 
 Preconditions on the neighbours

@@ -182,6 +182,10 @@ module dataout_engine_tb;
   bit           outputs_valid;
   int           reset_cycles_left;
   bit           rst_sampled_low;
+  bit           scramble;
+  int           scramble_recovery_off;
+  int           scramble_writes;
+  int           scramble_r2ts;
   longint       reset_release;
   int           resets;
 
@@ -195,6 +199,7 @@ module dataout_engine_tb;
   bit           header_block;
   bit           payload_block;
   bit           setup_block;
+  bit           offer_at_active;
   int           header_bubble_pct;
   int           payload_bubble_pct;
   int           setup_bubble_pct;
@@ -221,6 +226,8 @@ module dataout_engine_tb;
   bit           rx_active_seen;
   int           sweep_rx_active;
   int           sweep_place_active;
+  bit           credit_in_sweep;
+  bit           credit_at_active;
 
   // Initiator
   bit           task_open[1024];
@@ -311,6 +318,10 @@ module dataout_engine_tb;
     outputs_valid = 0;
     reset_cycles_left = 0;
     rst_sampled_low = 0;
+    scramble = 0;
+    scramble_recovery_off = 0;
+    scramble_writes = 0;
+    scramble_r2ts = 0;
     reset_release = 0;
     resets = 0;
     header_queue.delete();
@@ -322,6 +333,7 @@ module dataout_engine_tb;
     header_block = 0;
     payload_block = 0;
     setup_block = 0;
+    offer_at_active = 0;
     header_bubble_pct = 0;
     payload_bubble_pct = 0;
     setup_bubble_pct = 0;
@@ -344,6 +356,8 @@ module dataout_engine_tb;
     rx_active_seen = 0;
     sweep_rx_active = -1;
     sweep_place_active = -1;
+    credit_in_sweep = 0;
+    credit_at_active = 0;
     for (int i = 0; i < 1024; i++) begin
       task_open[i] = 0;
       task_hold[i] = 0;
@@ -1072,6 +1086,13 @@ module dataout_engine_tb;
 
   function automatic void observe();
     if (!outputs_valid) begin
+      if (scramble && rst_n && setup_valid && setup_ready && setup_data[3:0] == 4'b0110 && setup_data[85:78] == 8'h00
+          && !setup_data[86])
+        scramble_recovery_off++;
+      if (scramble && place_valid === 1'b1)
+        scramble_writes++;
+      if (scramble && r2t_valid === 1'b1 && r2t_ready)
+        scramble_r2ts++;
       if (!rst_n) begin
         outputs_valid = 1;
         rst_sampled_low = 1;
@@ -1116,6 +1137,44 @@ module dataout_engine_tb;
     return pending > 0 && model.set_occupancy(s.set) + pending >= 4;
   endfunction
 
+  // Inputs that keep no protocol: small slot, tag, connection and ITT ranges, so that some packets set up
+  // tasks and some headers find them, and now and then a register write that clears recovery_enable.
+  function automatic void drive_scramble();
+    bit [255:0] packet;
+    rx_hdr_valid = rng.chance(50);
+    rx_hdr_conn = 16'(rng.below(4));
+    rx_hdr_ttt = rng.chance(30) ? UNSOLICITED_TTT : {6'b0, 16'(rng.below(2)), 10'(rng.below(4))};
+    rx_hdr_itt = 32'(rng.below(4));
+    rx_hdr_datasn = 32'(rng.chance(50) ? 0 : rng.below(4));
+    rx_hdr_offset = 32'(rng.chance(50) ? 0 : 512 * rng.below(4));
+    rx_hdr_length = 24'(rng.chance(50) ? 512 : rng.range(0, 1024));
+    rx_hdr_final = rng.chance(50);
+    rx_data_valid = rng.chance(70);
+    for (int i = 0; i < 8; i++)
+      rx_data[32*i +: 32] = rng.next();
+    rx_data_last = rng.chance(20);
+    for (int i = 0; i < 8; i++)
+      packet[32*i +: 32] = rng.next();
+    packet[1:0] = 2'(rng.below(4));
+    packet[13:4] = 10'(rng.below(4));
+    packet[29:14] = 16'(rng.below(2));
+    packet[45:30] = 16'(rng.below(4));
+    packet[77:46] = 32'(rng.below(4));
+    if (packet[1:0] == 2'd0) begin
+      packet[109:78] = 32'(512 * rng.range(1, 8));
+      packet[185:162] = 24'(512 * rng.range(1, 4));
+      packet[209:186] = 24'(512 * rng.range(1, 4));
+      packet[225:210] = 16'(rng.range(0, 4));
+      packet[251:228] = 24'(rng.chance(80) ? 0 : rng.below(512));
+    end
+    if (rng.chance(5))
+      packet = register_packet(8'h00, 32'h0);
+    setup_valid = rng.chance(30);
+    setup_data = packet;
+    r2t_ready = rng.chance(50);
+    place_credit = rng.chance(50);
+  endfunction
+
   // Inputs change at the falling edge, so they are stable at every rising edge.
   function automatic void drive();
     bit give;
@@ -1125,6 +1184,20 @@ module dataout_engine_tb;
     end
     else begin
       rst_n = 1;
+    end
+
+    if (scramble) begin
+      drive_scramble();
+      return;
+    end
+
+    // Channels held through the sweep are offered in the cycle in which rx_active is first high, that is,
+    // from the edge at which it rises.
+    if (offer_at_active && rx_active === 1'b1 && !rx_active_seen) begin
+      header_block = 0;
+      payload_block = 0;
+      setup_block = 0;
+      offer_at_active = 0;
     end
 
     if (outputs_valid) begin
@@ -1169,8 +1242,18 @@ module dataout_engine_tb;
 
     r2t_ready = !r2t_block && (r2t_ready_pct >= 100 || rng.chance(r2t_ready_pct));
 
+    // A credit in every cycle of reset and the sweep must be ignored, and one in the cycle in which
+    // place_active is first high must be counted.
     give = 0;
-    if (place_active_seen && !credit_hold && credits_out + 1 <= 255) begin
+    if (credit_at_active && place_active === 1'b1 && !place_active_seen) begin
+      give = 1;
+      credit_at_active = 0;
+      credit_in_sweep = 0;
+    end
+    else if (credit_in_sweep && place_active !== 1'b1) begin
+      give = 1;
+    end
+    else if (place_active_seen && !credit_hold && credits_out + 1 <= 255) begin
       if (credit_initial_left > 0 && cycle >= credit_start) begin
         give = 1;
         credit_initial_left--;
@@ -2691,6 +2774,91 @@ module dataout_engine_tb;
   endtask
 
   // TEST: RESET
+  // Queues a new task, a header of a slot that is not live with its payload, and a credit in every cycle
+  // until the sweep ends. They are offered in the first cycle after reset, or held and offered in the first
+  // cycle after the sweep. Either way the setup, the header and the first beat must be taken at the first
+  // edge at which the readies are high, since nothing is left to hold them back. The credit offered in the
+  // cycle in which place_active rises must be counted, and with no initial credits it is the only one.
+  task automatic offer_after_reset(bit at_sweep_end, int credits, output int slot);
+    options_t o;
+    longint setups;
+    longint headers;
+    longint beats;
+    string after;
+    after = at_sweep_end ? "the sweep" : "reset";
+    credit_hold = 0;
+    r2t_block = 0;
+    credit_initial = credits;
+    credit_start_delay = 0;
+    credit_in_sweep = 1;
+    credit_at_active = 1;
+    o = default_options();
+    o.conn = 16'h0077;
+    o.initial_r2t = 0;
+    o.first_burst = 1024;
+    o.edtl = 2048;
+    o.max_burst = 1024;
+    o.pdu_size = 256;
+    slot = start_task(o);
+    push_pdu(-1, {6'b0, 16'h1234, 10'd999}, 16'h0077, 32'h5555, 0, 0, 64, 1, 999, 0);
+    if (at_sweep_end) begin
+      header_block = 1;
+      payload_block = 1;
+      setup_block = 1;
+      offer_at_active = 1;
+    end
+    setups = setup_count;
+    headers = header_count;
+    beats = beat_count;
+    step();
+    while (!rx_active_seen)
+      step();
+    if (setup_count != setups + 1 || header_count != headers + 1 || beat_count != beats + 1)
+      fail($sformatf("offered in the first cycle after %s: setup, header and first beat taken %0d, %0d and %0d times at the first edge after the sweep, expected once each",
+                     after, setup_count - setups, header_count - headers, beat_count - beats));
+    else
+      note($sformatf("offered in the first cycle after %s, all taken %0d edges after the first edge sampling rst_n high; %0d initial credits",
+                     after, sweep_rx_active, credits));
+  endtask
+
+  // Random traffic for a given number of cycles, then a one-cycle reset.
+  task automatic reset_in_traffic(int length);
+    options_t o;
+    longint stop;
+    loss_pct = 2;
+    duplicate_pct = 2;
+    header_bubble_pct = rng.range(0, 30);
+    payload_bubble_pct = rng.range(0, 30);
+    r2t_ready_pct = rng.range(50, 100);
+    stop = cycle + length;
+    while (cycle < stop) begin
+      if (reserved_count < 12 && setup_queue.size() < 3) begin
+        o = default_options();
+        o.conn = 16'(rng.below(6));
+        o.edtl = rng.range(1, 16) * 512 + (rng.chance(30) ? rng.below(512) : 0);
+        o.first_burst = rng.range(512, 8192);
+        o.max_burst = rng.range(512, 4096);
+        o.max_outstanding = rng.range(1, 4);
+        o.initial_r2t = rng.chance(50);
+        o.pdu_size = rng.chance(50) ? 32 * rng.range(1, 32) : rng.range(1, 1024);
+        void'(start_task(o));
+      end
+      if (rng.chance(2))
+        credit_hold = !credit_hold && rng.chance(30);
+      if (rng.chance(1))
+        r2t_block = !r2t_block && rng.chance(30);
+      step();
+    end
+    note($sformatf("reset %0d cycles into random traffic: %0d tasks open, %0d writes expected, %0d credits out",
+                   length, reserved_count, model.expected.size(), credits_out));
+    pulse_reset(1);
+    loss_pct = 0;
+    duplicate_pct = 0;
+    header_bubble_pct = 0;
+    payload_bubble_pct = 0;
+    r2t_ready_pct = 100;
+  endtask
+
   task automatic test_reset();
     options_t o;
     int slot;
@@ -2744,7 +2912,51 @@ module dataout_engine_tb;
                      sweep_place_active));
     end
 
+    // one-cycle resets at random points of random traffic
+    for (int round = 0; round < 6; round++) begin
+      reset_in_traffic(rng.range(20, 1200));
+      offer_after_reset(round % 2, (round % 4 < 2) ? 0 : rng.range(8, 64), slot);
+      wait_closed(slot, 5000);
+      wait_idle();
+    end
+
+    // An arbitrary state: inputs that keep no protocol, then a one-cycle reset. The model knows nothing of
+    // that state, so nothing is checked until reset.
+    outputs_valid = 0;
+    scramble = 1;
+    wait_cycles(1500);
+    pulse_reset(1);
+    scramble = 0;
+    if (scramble_recovery_off == 0)
+      fail("bench: no register write clearing recovery_enable was taken before the reset");
+    note($sformatf("reset after 1500 cycles of inputs that keep no protocol: %0d register writes clearing recovery_enable, %0d writes and %0d R2Ts made",
+                   scramble_recovery_off, scramble_writes, scramble_r2ts));
+    offer_after_reset(1, 0, slot);
+    wait_closed(slot, 5000);
+    wait_idle();
+
+    // recovery_enable is 1 again, so a lost PDU gets a recovery R2T with no task timer
+    snack_timer = 0;
+    credit_delay_max = 2;
+    o = default_options();
+    o.edtl = 8192;
+    o.max_burst = 4096;
+    o.max_outstanding = 1;
+    o.pdu_size = 512;
+    slot = start_task(o);
+    inject(slot, 2048, ACT_LOSE);
+    mark = cycle;
+    while (recovery_r2ts_of(slot) == 0) begin
+      step();
+      if (cycle - mark > 5000)
+        fail("no recovery R2T for a lost PDU after reset: recovery_enable did not return to 1");
+    end
+    wait_closed(slot, 5000);
+    snack_timer = 1;
+    credit_delay_max = 6;
+
     // reset during the sweep, then a longer reset
+    credit_initial = 40;
     credit_start_delay = 0;
     pulse_reset(1);
     wait_cycles(100);
