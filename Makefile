@@ -4,6 +4,8 @@ SIGNOFF_CONFIG = signoff/dataout_engine.toml
 
 include flow/flow.mk
 include scripts/checks.mk
+include flow/views.mk
+include flow/eco.mk
 
 # MODELS
 ifneq ($(wildcard model/model.mk),)
@@ -18,7 +20,7 @@ endif
 .PHONY: help bench ci ci-signoff ci-early signoff
 
 help:
-	@echo "targets: synth floorplan place cts global-route route finish checks model bench ci ci-flow signoff"
+	@echo "targets: synth floorplan place cts global-route route finish checks views model bench ci ci-flow signoff"
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only design,bench --out build/signoff/bench
@@ -35,9 +37,9 @@ ci-early:
 	  --out build/signoff/early -j 8
 
 # FULL SIGN-OFF
-# Builds the design to GDS, then runs the sign-off command and the project's own checks, the latter
-# on sign-off's extracted parasitics. Both run even when the other fails, and the target fails if
-# either does. It takes hours, so CI does not run it.
+# Builds the design to GDS, then runs the sign-off command, the project's own checks and the hand-off
+# views, the last two on sign-off's extracted parasitics. Each runs even when another fails, and the
+# target fails if any does. It takes hours, so CI does not run it.
 SIGNOFF_OUT = build/signoff/dataout_engine
 
 signoff:
@@ -46,4 +48,5 @@ signoff:
 	signoff run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT) -j 8 || status=1; \
 	$(MAKE) --no-print-directory checks REPORT_SPEF_SLOW=$(SIGNOFF_OUT)/parasitics/SS.spef \
 	  REPORT_SPEF_FAST=$(SIGNOFF_OUT)/parasitics/FF.spef || status=1; \
+	$(MAKE) --no-print-directory views VIEWS_PARASITICS=$(CURDIR)/$(SIGNOFF_OUT)/parasitics || status=1; \
 	exit $$status

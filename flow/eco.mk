@@ -1,0 +1,38 @@
+# ECO ON THE ROUTED DATABASE
+# Repairs the final database of FLOW_VARIANT on sign-off's extracted parasitics and routes the
+# change, into the variant ECO_VARIANT, then runs the flow's own fill, final report and GDS steps
+# there. Sign-off reads the result with variant=$(ECO_VARIANT).
+#   make eco FLOW_VARIANT=base ECO_SPEF_DIR=build/signoff/dataout_engine/parasitics
+# ECO_LOCK is a command prefix for the session that routes, such as a flock on a shared machine.
+ECO_VARIANT ?= $(FLOW_VARIANT)_eco
+ECO_SPEF_DIR ?= build/signoff/dataout_engine/parasitics
+ECO_THREADS ?= 4
+ECO_LOCK ?=
+ECO_RESULTS = $(FLOW_WORK)/results/asap7/dataout_engine/$(ECO_VARIANT)
+ECO_LOGS = $(FLOW_WORK)/logs/asap7/dataout_engine/$(ECO_VARIANT)
+ECO_REPORTS = $(FLOW_WORK)/reports/asap7/dataout_engine/$(ECO_VARIANT)
+
+# Margins, in ps and percent, for what the rerouted nets add to the estimate
+ECO_SETUP_MARGIN ?= 5
+ECO_HOLD_MARGIN ?= 5
+ECO_SLEW_MARGIN ?= 5
+ECO_CLOCK_SLEW ?= 60
+
+ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
+	WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ECO_THREADS) \
+	DONT_USE_CELLS='$(FLOW_DONT_USE_ROUTE)'
+
+.PHONY: eco
+
+eco:
+	mkdir -p $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS)
+	cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/scan_chains.txt $(ECO_RESULTS)/
+	$(ECO_LOCK) $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
+	  ECO_ODB=$(FLOW_RESULTS)/6_final.odb ECO_SDC=$(FLOW_RESULTS)/6_final.sdc \
+	  ECO_SPEF_SLOW=$(abspath $(ECO_SPEF_DIR))/SS.spef ECO_SPEF_FAST=$(abspath $(ECO_SPEF_DIR))/FF.spef \
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) \
+	  > $(ECO_LOGS)/5_4_eco.log 2>&1 || { tail -20 $(ECO_LOGS)/5_4_eco.log; exit 1; }
+	grep -E '^ECO: ' $(ECO_LOGS)/5_4_eco.log
+	$(ECO_ORFS) do-finish
+	$(ECO_ORFS) do-gds

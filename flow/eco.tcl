@@ -1,0 +1,246 @@
+# ROUTED DATABASE AND SIGN-OFF PARASITICS
+# The ECO reads the final database of the source variant with the parasitics that sign-off
+# extracted from it, and writes 5_route.odb and 5_route.sdc of its own variant, from which
+# eco.mk runs the flow's finishing steps.
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_ODB)
+read_sdc $::env(ECO_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+
+# No extract_parasitics in this session before detailed routing. Its wire ordering rewrites the
+# wires of about 14,000 routed nets, and an earlier ECO that routed after it failed.
+read_spef -corner slow $::env(ECO_SPEF_SLOW)
+read_spef -corner fast $::env(ECO_SPEF_FAST)
+
+set block [ord::get_db_block]
+set report_file $::env(REPORTS_DIR)/eco.rpt
+set report [open $report_file w]
+
+proc report_state {label} {
+  global report
+  set clock_slew 0.0
+  set clock_pin ""
+  foreach pin [all_registers -clock_pins] {
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$slew > $clock_slew} {
+      set clock_slew $slew
+      set clock_pin [get_full_name $pin]
+    }
+  }
+  set lines [list \
+    "$label setup worst slack [format %.2f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps" \
+    "$label setup total negative slack [format %.2f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]] ps" \
+    "$label hold worst slack [format %.2f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps" \
+    "$label hold total negative slack [format %.2f [sta::time_sta_ui [sta::total_negative_slack_cmd min]]] ps" \
+    "$label max slew violations [sta::max_slew_violation_count]" \
+    "$label max capacitance violations [sta::max_capacitance_violation_count]" \
+    "$label worst register clock slew [format %.2f $clock_slew] ps at $clock_pin"]
+  foreach line $lines {
+    puts "ECO: $line"
+    puts $report $line
+  }
+  report_check_types -max_slew -max_capacitance -violators -max_count 20
+}
+
+report_state before
+
+# INCREMENTAL GLOBAL ROUTE
+remove_fillers
+
+# CELLS AND PINS BEFORE THE CHANGE
+foreach inst [$block getInsts] {
+  set placed([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+proc net_pins {net} {
+  lsort [lmap iterm [$net getITerms] {$iterm getName}]
+}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    set pins([$net getName]) [net_pins $net]
+  }
+}
+
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+
+# CLOCK BUFFERS
+# A clock buffer whose register clock pins see more than ECO_CLOCK_SLEW is made one size larger,
+# in place. Buffers that drive only other tree buffers are left alone, since the limit is judged
+# at the registers. Sign-off limits clock slew at TT, which this session does not load, and the SS
+# slew is the larger, so the SS figure is held to the TT limit.
+set clock_slew_limit $::env(ECO_CLOCK_SLEW)
+set larger {BUFx4f BUFx6f BUFx6f BUFx12f BUFx12f BUFx16f BUFx16f BUFx24}
+set resized_clock {}
+set clock_pins [dict create]
+foreach pin [all_registers -clock_pins] {
+  dict set clock_pins [get_full_name $pin] 1
+}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  lassign [split $master _] size
+  if {![dict exists $larger $size]} {
+    continue
+  }
+  set output [[$inst findITerm Y] getNet]
+  if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} {
+    continue
+  }
+  set worst 0.0
+  foreach iterm [$output getITerms] {
+    if {[dict exists $clock_pins [$iterm getName]]} {
+      set pin [sta::find_pin [$iterm getName]]
+      set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    }
+  }
+  if {$worst > $clock_slew_limit} {
+    set bigger [string map [list ${size}_ [dict get $larger $size]_] $master]
+    replace_cell [$inst getName] $bigger
+    lappend resized_clock "[$inst getName] $master to $bigger, [format %.1f $worst] ps at its loads"
+  }
+}
+
+# SLEW AND TIMING
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -verbose
+
+# LEGALIZATION
+# Unchanged cells are locked, so that only new and resized cells move.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [info exists placed($name)]
+      && [lindex $placed($name) 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# CHANGED NETS
+# Only a net whose pins changed, or whose cells were resized or moved, loses its wires. The others
+# keep their wires and guides.
+set added {}
+set resized {}
+set changed_insts {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  if {![info exists placed($name)]} {
+    lappend added "$name [lindex $now 0]"
+    lappend changed_insts $inst
+  } elseif {$placed($name) ne $now} {
+    if {[lindex $placed($name) 0] ne [lindex $now 0]} {
+      lappend resized "$name [lindex $placed($name) 0] to [lindex $now 0]"
+    }
+    lappend changed_insts $inst
+  }
+}
+set removed [llength [lmap name [array names placed] {
+  if {[$block findInst $name] ne "NULL"} continue
+  set name
+}]]
+# A cell beside a new or moved cell can lose the access point of a pin whose net keeps its wires,
+# and detailed routing then stops with DRT-1231. The nets of cells within a micron and a row of a
+# changed cell are routed again as well.
+set dbu [$block getDbUnitsPerMicron]
+set reach_x $dbu
+set reach_y [[lindex [$block getRows] 0] getSite]
+set reach_y [$reach_y getHeight]
+set boxes [lmap inst $changed_insts {
+  set box [$inst getBBox]
+  list [expr {[$box xMin] - $reach_x}] [expr {[$box yMin] - $reach_y}] \
+    [expr {[$box xMax] + $reach_x}] [expr {[$box yMax] + $reach_y}]
+}]
+set neighbours {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [lsearch -exact $changed_insts $inst] >= 0} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach near $boxes {
+    lassign $near x0 y0 x1 y1
+    if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+      lappend neighbours $inst
+      break
+    }
+  }
+}
+set rerouted [dict create]
+foreach inst [concat $changed_insts $neighbours] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set rerouted [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && (![info exists pins([$net getName])] || $pins([$net getName]) ne [net_pins $net])} {
+    dict set rerouted [$net getName] $net
+  }
+}
+dict for {name net} $rerouted {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+puts $report "cells added [llength $added], resized [llength $resized], removed $removed"
+puts $report "clock buffers resized [llength $resized_clock]"
+puts $report "nets routed again [dict size $rerouted], with those of [llength $neighbours] neighbouring cells"
+foreach line $resized_clock {
+  puts $report "clock resize $line"
+}
+foreach line $resized {
+  puts $report "resize $line"
+}
+foreach line $added {
+  puts $report "add $line"
+}
+foreach name [dict keys $rerouted] {
+  puts $report "reroute $name"
+}
+puts "ECO: cells added [llength $added], resized [llength $resized], removed $removed,\
+  clock buffers resized [llength $resized_clock], nets routed again [dict size $rerouted]"
+
+# DETAILED ROUTE
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1]
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+detailed_route {*}$route_args
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+if {![design_is_routed]} {
+  utl::error FLW 940 "ECO: nets are left unrouted"
+}
+
+# FILL AND SUPPLIES
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+
+# RESULT ON NEW PARASITICS
+# Only the rerouted nets lack sign-off's parasitics, so the whole design is extracted once more,
+# after the database is written.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(RESULTS_DIR)/5_route_eco.spef
+write_spef $spef
+read_spef -corner slow $spef
+read_spef -corner fast $spef
+report_state after
+close $report

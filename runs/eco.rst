@@ -1,0 +1,90 @@
+ECO stage on the routed database of run close1
+==============================================
+
+``flow/eco.tcl`` repairs the final database of a variant on sign-off's extracted parasitics and routes
+only what it changed. We developed it on run ``close1`` with sign-off's ``SS.spef`` and ``FF.spef`` of that run,
+into variants whose names begin with ``eco``, on 4 threads:
+
+.. code-block:: sh
+
+   make -f Makefile -f flow/eco.mk eco FLOW_VARIANT=close1 ECO_VARIANT=ecotest \
+     ECO_SPEF_DIR=<sign-off output>/parasitics ECO_LOCK='flock <lock file>'
+
+Before the change, on sign-off's parasitics, the stage reads the figures that sign-off gave for close1:
+setup +6.92 ps, hold +2.13 ps, 18 pins over the 227 ps slew limit (worst ``ingress/wire28928/A``, 426.07 ps)
+and 92.07 ps of clock slew at SS on the flops of ``leaf_balance_buffer_92``.
+
+The change
+----------
+
+With margins of 5 ps for setup and hold, 5% for slew and 60 ps for clock slew at SS, the stage made a small
+change:
+
+==============================  =====================================================
+Edit                            Count
+==============================  =====================================================
+Slew buffers (repair_design)    29 in 28 nets
+Hold buffers (HB4xp67)          15
+Setup repairs                   none needed
+Clock buffers resized           1, ``leaf_balance_buffer_92`` from BUFx6f to BUFx12f
+Nets routed again               89 in run 1, 782 in run 2 with those of 317 neighbouring cells
+==============================  =====================================================
+
+The legalizer, with every unchanged cell locked, moved one new cell 87.1 um. repair_design places its
+buffers on the Steiner tree of the ingress nets, which crosses the context banks, so such a buffer is only
+legal in the rows beyond them.
+
+DRT-1231 on untouched nets
+--------------------------
+
+The first route (run ``ecotest`` 1), with the 89 changed nets' wires removed and every other net keeping its
+wires and guides, stopped 13 minutes in, at 20% of its first pass::
+
+   [ERROR DRT-1231] Pin context_store/check_context\[179\]$_DFF_P_/SE does not have access point
+
+The pin's net, ``net19139``, was not changed, and the nearest changed cell stood 2.5 um away. The stage then
+also removed the wires of every net on a cell within 1 um and one row of a changed cell (317 cells, 782 nets
+in all), and ``net19139`` was among them. The second route (run ``ecotest`` 2) passed that point, reached 30%
+of its first pass with 1,592 violations (close1's full route had 5,676 there), and stopped at 50%::
+
+   [ERROR DRT-1231] Pin r2t_scheduler/entry\[9\].length\[19\]$_DFF_P_/D does not have access point
+
+That pin's net, ``net16587``, kept its wires, and the nearest changed cell, a hold buffer, stood 14.5 um
+away, so the rule of neighbouring cells does not catch it. Removing the named nets' wires and routing again
+is the cure we know of, at 20 minutes a round. The stage therefore does not yet route to a clean database,
+and no GDS, DRC or timing after the change was produced.
+
+Time and memory
+---------------
+
+Detailed routing of a routed database takes the memory of a full route, however small the change, while
+every net keeps its guides (754,389). On 4 threads pin access took 7 minutes, and the first pass held
+12.5 GB at 10%, 23.9 GB at 20% and 31.8 GB at 40%, against 9.0, 17.7 and 23.9 GB in close1's full route on
+8 threads. The two runs took 13:19 and 20:13 and peaked at 32.6 and 33.1 GB.
+
+The earlier ECO that did not route
+----------------------------------
+
+The earlier attempt changed 2,555 nets and reached 1.25 million violations at 30% of its first pass. Its
+memory (13.6, 27.6 and 36.7 GB at 10, 20 and 30% on 7 threads) is close to that of our change, so the
+memory did not come from the size of the change. The violations did not come from routing 2,555 nets either:
+our 782 nets gave 1,592 at the same point.
+
+That attempt ran ``extract_parasitics`` in the routing session, before the edits and before detailed
+routing. We compared every routed net's wire shapes in ``5_2_route.odb`` before and after
+``extract_parasitics`` in one session. The extractor's wire ordering rewrote the wires of 13,686 of 69,834
+nets, splitting segments at junctions (1,528,377 shapes became 1,559,248). The merged geometry was unchanged
+except for an 18 by 6 nm sliver on M2 of ``net19139``, the net of the first DRT-1231 above. Reordered wires
+are the one difference between that attempt's routed nets and ours that we found, so the stage reads
+sign-off's parasitics and extracts only after it has written its database. Whether the reordering alone gives
+the million violations is not proven.
+
+Unchecked
+---------
+
+- The controlled test that would settle the cause, this stage's small change with the earlier attempt's
+  extraction placed before detailed routing, was started and stopped before routing, since the lock was
+  needed for the stage itself. The other candidates (many destroyed nets, buffers legalized far from their nets,
+  routing without the incremental global route) were not tried.
+- No route converged, so the stage's figures after the change, its GDS and sign-off's DRC and LVS on it
+  are missing. Clearing the guides of unchanged nets, which might lower the memory, was not tried.
