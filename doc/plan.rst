@@ -336,8 +336,8 @@ about 800. ASAP7 scan flops have only QN, so every stage inverts.
 
 Once the clock tree is built, each chain is ordered again by clock leaf, before timing repair. It keeps its flops
 and its ends, and the flops on one leaf net follow one another, so that most shift paths launch and capture on the
-same leaf and need no hold buffer. In run ``close1``, stitched by location only, 7,290 of the 9,160 hold buffers
-named ``hold*`` fed scan inputs. The flow writes the chain order with the results, once after placement and again
+same leaf and need no hold buffer. In run ``close1``, stitched by location only, 7,290 of the 9,579 hold buffers
+fed scan inputs (``make hold-report``). The flow writes the chain order with the results, once after placement and again
 after the tree.
 
 Budgets

@@ -19,7 +19,7 @@ ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 ORFS = $(ORFS_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)' $(FLOW_ARGS)
 ORFS_ROUTE = $(ORFS_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE_ROUTE)' $(FLOW_ARGS)
 
-.PHONY: synth cell-report floorplan global-place place cts global-route route finish place-report check-floorplan congestion bank-crossings picture run ci-flow flow-clean
+.PHONY: synth cell-report floorplan global-place place cts global-route route finish place-report check-floorplan congestion bank-crossings hold-report picture run ci-flow flow-clean
 
 synth:
 	$(ORFS) synth
@@ -82,6 +82,12 @@ bank-crossings:
 	CROSSING_ODB=$(CROSSING_ODB) CROSSING_LIMIT_UM=$(CROSSING_LIMIT_UM) openroad -exit -no_init -no_splash -threads 2 \
 	  $(CURDIR)/flow/bank_crossings.tcl > $(FLOW_REPORTS)/bank_crossings.log 2>&1; \
 	  status=$$?; grep '^bank_crossings' $(FLOW_REPORTS)/bank_crossings.log; exit $$status
+
+HOLD_ODB ?= $(FLOW_RESULTS)/6_final.odb
+
+hold-report:
+	HOLD_ODB=$(HOLD_ODB) openroad -exit -no_init -no_splash -threads 2 $(CURDIR)/flow/hold_report.tcl \
+	  > $(FLOW_REPORTS)/hold_report.log 2>&1; status=$$?; grep '^hold_report' $(FLOW_REPORTS)/hold_report.log; exit $$status
 
 PICTURE_ODB ?= $(FLOW_RESULTS)/3_place.odb
 
