@@ -170,13 +170,18 @@ proc pin_side {bterm} {
   return inside
 }
 
-set middle [expr {([$die yMin] + [$die yMax]) / 2}]
 set staging_top 0
+set context_top 0
 foreach macro $macros {
   if {[[$macro getMaster] getName] eq "fakeram7_64x256"} {
     set staging_top [expr {max($staging_top, [[$macro getBBox] yMax])}]
   }
+  if {[[$macro getMaster] getName] eq "fakeram_256x128"} {
+    set context_top [expr {max($context_top, [[$macro getBBox] yMax])}]
+  }
 }
+set payload_top [$die yMin]
+set header_bottom [$die yMax]
 set sides [dict create]
 set misplaced {}
 set setup_east 0
@@ -190,9 +195,9 @@ foreach bterm [$block getBTerms] {
   lassign [pin_box $bterm] layer x0 y0 x1 y1
   set layer_name [expr {$layer eq "" ? "none" : [$layer getName]}]
   switch -glob $name {
-    rx_hdr_* {set expected west; set good [expr {$y0 >= $middle}]}
-    rx_data* {set expected west; set good [expr {$y1 <= $middle}]}
-    rx_* {set expected west; set good 1}
+    rx_hdr_* {set expected west; set good [expr {$y0 >= $context_top}]; set header_bottom [expr {min($header_bottom, $y0)}]}
+    rx_data* {set expected west; set good [expr {$y0 >= $context_top}]; set payload_top [expr {max($payload_top, $y1)}]}
+    rx_* {set expected west; set good [expr {$y0 >= $context_top}]}
     setup_* {set expected north; set good 1; set setup_east [expr {max($setup_east, $x1)}]}
     r2t_* {set expected north; set good 1; set r2t_west [expr {min($r2t_west, $x0)}]}
     place_* {set expected east; set good [expr {$y0 >= $staging_top}]}
@@ -207,6 +212,7 @@ foreach bterm [$block getBTerms] {
   dict incr sides "$expected"
 }
 check {[llength $misplaced] == 0} "every pin on its group's side and layers ([llength $misplaced] misplaced: [lrange $misplaced 0 9])"
+check {$payload_top <= $header_bottom} "rx_data pins below the rx_hdr_ pins, both above the context banks"
 check {$setup_east <= $r2t_west} "setup_ pins lie west of the r2t_ pins on the north edge"
 puts "      pins per side: $sides"
 
