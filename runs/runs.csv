@@ -20,3 +20,6 @@ full1,2d25afb,clock tree (global route stopped in repair),3.8,,3.5,0 (661 after 
 full2,32e5bc5,GDS and full sign-off,-23.8,-41.8,-2.8,0,72 markers in 3 rules (114 of 570 windows),10997.2,64673,sign-off figures in all modes; clock 390.5 ps and 98.7 ps at SS extracted; SIGNOFF FAIL
 close1,602d5cb,GDS and full sign-off,6.9,0.0,2.1,0,12 markers in 2 rules (114 of 570 windows),11288.9,67416,bench drives nothing at time 0; state encoding kept; repair margins; clock 353.0 ps and 76.0 ps at SS extracted; SIGNOFF FAIL
 clean2,602d5cb,GDS and full sign-off from a clean clone,6.9,0.0,2.1,0,12 markers in 2 rules (114 of 570 windows),11288.9,67416,make signoff in a fresh clone; figures equal close1; SIGNOFF FAIL
+close2,ce7a4ac+uncommitted,global route,26.2,,10.0,0,not run,10965.5,,1.6:1 die; rx_ pins above the banks; scan order by leaf; 3509 hold buffers; clock 365.0 ps and 75.7 ps at SS at the tree (estimate)
+close3,15d38d6,detailed route (not finished when recorded),-1.2,,10.0,0,not run,11271.6,,gate copies of 16 flops in 20 um; double-width trunk; 4002 hold buffers; clock 345.4 ps and 67.5 ps at SS at the tree (estimate)
+rtlkeep,3d81f0d,synthesis and RTL comparison,,,,,,,52356,every flop cell kept; rtl registers and macro inputs pass on the synthesized netlist

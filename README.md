@@ -7,12 +7,12 @@ recovery R2Ts and reissued R2Ts to the transmit PDU builder. It is one flat bloc
 about 50,000 standard cells and 16 SRAM macros, full scan and clock gating, and its clock enters at the
 north-east corner.
 
-**Status: not signed off.** The design has been taken to GDS twice (runs `full2` and `close1`), and sign-off has
-run in full on run `close1` in every mode at SS, TT and FF; its verdict is SIGNOFF FAIL. Setup and hold are met in
-every mode and corner. The misses left are slew on nets across the context banks, clock slew at four flops,
-single V8 cuts beside the macro grid, the RTL comparison of the R2T request stage, and four of the project's own
-figures. Each stands in `signoff/pending` with its figure. The RTL is frozen at commit 3fb0748, and the outline is
-fixed from the routed cell area of `full2` (`doc/plan.rst`, RTL freeze).
+**Status: not signed off.** Sign-off last ran in full on run `close1` (commit 602d5cb) in every mode at SS, TT
+and FF, with the verdict SIGNOFF FAIL. Setup and hold were met in every mode and corner there. Since then the die
+is 1.6:1 on the locked outline, the `rx_` pins lie above the context banks, the scan chains follow the clock
+leaves, the gate copies are smaller and synthesis keeps every flop. Those changes have reached global route in
+runs `close2` and `close3` and a detailed route in `close3`, but no sign-off (`runs/close3.rst`). Every item still
+open stands in `signoff/pending` with its best figure and cause. The RTL is frozen at commit 3fb0748.
 
 <img src="runs/routed.png" width="450" alt="routed layout">
 
@@ -33,7 +33,7 @@ the event queue in the north centre.
 | Skew | 80 ps | 76.0 ps at SS, 65.7 ps at FF (extracted) | `close1`, `scripts/clock_report.tcl` |
 | Hold buffers | under 10% of cell area | 8.66% | `close1`, `scripts/cell_mix.tcl` |
 | SLVT share | at most 28% of cells | 15.24% | `close1`, `scripts/cell_mix.tcl` |
-| Outline | 1.6:1, 54% | 54.55% of the frozen core 292.464 x 182.790 um | `close1`, `scripts/cell_mix.tcl` |
+| Outline | 1.6:1, 54% | 54.55% of the frozen core 292.464 x 182.790 um; the die is now 298.08 x 186.30 um, 1.600:1 | `close1`, `scripts/cell_mix.tcl`; die from commit f8cff1c |
 | Cells | about 50,000 | 52,526 synthesized at `R2T_DEPTH` 32; 67,416 routed without taps | `close1` |
 | Static IR | 3% per rail | 2.29% VDD, 2.27% VSS | `close1`, sign-off |
 | DRC | no class beyond a stock block's | 12 V8 markers in 114 of 570 windows | `close1`, sign-off |
@@ -49,8 +49,30 @@ the event queue in the north centre.
 | Power | | 121.1 mW in the workload | `close1`, sign-off |
 | Sign-off | SIGNOFF PASS at both corners | SIGNOFF FAIL | `close1` |
 
+The table above is run `close1`'s, the last with sign-off. At the tree and at global route, on the placement and
+global-route estimates, run `close3` (commit 15d38d6) gave insertion delay 345.4 ps at SS, skew 67.5 ps, register
+spread 36.6 ps, SRAM offset 8.3 ps, 4,002 hold buffers (3.62% of cell area) and setup -1.2 ps in the flow
+(`runs/close3.rst`).
+
 The run records are in `runs/` (`runs/runs.csv` holds the table of runs, `runs/full2.rst` the first full pass,
-`runs/close1.rst` the second, and `runs/close1_paths.txt` the worst path of each mode).
+`runs/close1.rst` the second, `runs/close3.rst` the third, `runs/close1_paths.txt` the worst path of each mode,
+`runs/close1_clock_arrivals.txt` each SRAM clock pin against its capturing flops, `runs/views.rst` the hand-off
+views and `runs/eco.rst` the ECO stage).
+
+## Open items
+
+Each stands in `signoff/pending`, with its figure and run:
+
+- Setup at SS: met in `close1` (+6.9 ps), but `close3` ended global route at -1.2 ps in the flow, on the
+  `task_lookup` hit path from way 0's read data. Sign-off has read setup about 19 ps below the flow.
+- Slew across the context banks, clock slew at one balance buffer, 12 V8 cuts, insertion delay, register spread,
+  SRAM offset and utilization: each has a fix in the flow that is not yet seen at sign-off.
+- RTL comparison: passes on the synthesized netlist with every flop kept (run `rtlkeep`), not yet in a layout run.
+- `runs/signoff.csv` is not recorded.
+- The ECO stage (`make eco`) does not route: both trial routes stopped on DRT-1231 at pins that it had not
+  touched (`runs/eco.rst`).
+
+The block is not signed off, and release 1.0 has not been made.
 
 ## Documents
 
@@ -77,6 +99,29 @@ rumur (Debian package) for `make model`.
 | `make model` | Both protocol models under rumur, outside CI (about three minutes) |
 | `make synth`, `make place`, `make cts`, `make global-route`, `make route`, `make finish` | The flow to each stage in `build/flow` (set `FLOW_VARIANT` for a separate run) |
 | `make checks` | The project's own measurements on the final results of `FLOW_VARIANT` |
-| `make signoff` | The flow from a clean checkout to GDS, then `signoff` and `make checks` on it; fails if either fails. Hours long, not in CI |
+| `make bank-crossings`, `make hold-report` | Nets that cross the context bank row at global route; hold buffers by what they feed |
+| `make views` | The hand-off views of a routed `FLOW_VARIANT` (below) |
+| `make eco` | The ECO stage on a routed `FLOW_VARIANT` (`runs/eco.rst`; it does not yet route) |
+| `make signoff` | The flow from a clean checkout to GDS, then `signoff`, `make checks` and `make views` on it; fails if any fails. Hours long, not in CI |
 
 `build/` may be a link to a folder outside the checkout; every result is rebuilt from the committed files.
+
+## Hand-off views
+
+`make views FLOW_VARIANT=<run>` builds the views of a routed run into `build/views/<run>/` in about 6 minutes on
+4 threads (`VIEWS_THREADS`). The timing views and the SPEF take sign-off's extracted parasitics from
+`build/signoff/dataout_engine/parasitics`, or from the folder that `VIEWS_PARASITICS` names. None is committed.
+
+| View | Command | File in `build/views/<run>/` |
+|---|---|---|
+| GDS | `make views-gds` | `dataout_engine.gds` |
+| LEF abstract | `make views-lef` | `dataout_engine.lef` |
+| Liberty timing abstract, func, SS and FF | `make views-liberty` | `dataout_engine_SS.lib`, `dataout_engine_FF.lib` |
+| Extracted parasitics, SS and FF | `make views-spef` | `dataout_engine_SS.spef`, `dataout_engine_FF.spef` |
+| Netlist, and netlist with supplies | `make views-netlist` | `dataout_engine.v`, `dataout_engine.pg.v` |
+| Boundary SDC, func, shift and capture at SS and FF | `make views-sdc` | `dataout_engine_<mode>_<corner>.sdc` |
+| LEF and Liberty read back and timed against the block | `make views-compare` | `logs/compare_<corner>_abstract.log` |
+
+The views of run `close1` were built and compared (`runs/views.rst`). The Liberty abstract leaves out the SDC's
+derates and the early clock-to-output, so it is 10 to 37 ps optimistic at the ports; integration should time hold
+on the netlist with the SPEF.
