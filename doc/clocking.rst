@@ -32,16 +32,18 @@ Before the tree
   data.
 - The clock wire estimate is set to the mean of M6 and M7 (about 12 ohm/um and 0.16 fF/um), where the
   long clock wires run, in place of the platform's clock value of 51 ohm/um.
-- Each clock gate is cloned until every copy drives at most 24 flops within 30 um, and each copy is
+- Each clock gate is cloned until every copy drives at most 16 flops within 20 um, and each copy is
   placed at the centre of its flops. Copies share the enable and test enable of their original, so
   the function is unchanged. All gates become SLVT ``ICGx4``. Left as synthesized, a gate drives up
   to 400 flops spread over 100 um, and the tree builder gave it a subtree of five levels and padded
   every ungated branch to match, for 541 ps of insertion delay.
 - The trunk is a chain of SLVT ``BUFx16f`` buffers from the clock pin to the core centre: one at the
   pin and one every 120 um after it, on the straight line to the centre. Every sink moves to the last
-  trunk net, ``clock_root``. The trunk nets get twice the usual spacing, the rule that the tree
-  builder gives its own root nets, and the trunk is ``dont_touch``, so that repair leaves it as
-  placed.
+  trunk net, ``clock_root``. The trunk nets get twice the usual width and spacing, and the trunk
+  is ``dont_touch``, so that repair leaves it as placed.
+- Copies of up to 24 flops within 30 um took 50 ps in the gate on the latest path of run ``close2``.
+  With 16 flops within 20 um, run ``close3`` had 345.4 ps of insertion delay at the tree stage against
+  365.0 ps, on the placement's estimate.
 
 The tree builder
 ~~~~~~~~~~~~~~~~
