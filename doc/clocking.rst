@@ -39,11 +39,12 @@ Before the tree
   every ungated branch to match, for 541 ps of insertion delay.
 - The trunk is a chain of SLVT ``BUFx16f`` buffers from the clock pin to the core centre: one at the
   pin and one every 120 um after it, on the straight line to the centre. Every sink moves to the last
-  trunk net, ``clock_root``. The trunk nets get twice the usual width and spacing, and the trunk
+  trunk net, ``clock_root``. The trunk nets get twice the usual spacing, and the trunk
   is ``dont_touch``, so that repair leaves it as placed.
 - Copies of up to 24 flops within 30 um took 50 ps in the gate on the latest path of run ``close2``.
-  With 16 flops within 20 um, run ``close3`` had 345.4 ps of insertion delay at the tree stage against
-  365.0 ps, on the placement's estimate.
+  With 16 flops within 20 um, and trunk nets of twice the width, run ``close3`` had 345.4 ps of
+  insertion delay at the tree stage against 365.0 ps, on the placement's estimate. The wide trunk left
+  18 M5 rect-only markers after detailed routing, and is not kept.
 
 The tree builder
 ~~~~~~~~~~~~~~~~

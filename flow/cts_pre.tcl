@@ -121,8 +121,9 @@ set trunk_spacing [expr {120 * $dbu}]
 set trunk_length [expr {abs($pin_x - $centre_x) + abs($pin_y - $centre_y)}]
 set span_count [expr {max(1, int(ceil(double($trunk_length) / $trunk_spacing)))}]
 
-# Trunk nets get twice the width and spacing, for less resistance on their 120 um spans.
-create_ndr -name clock_trunk -width *2 -spacing *2
+# Trunk nets get twice the spacing, the rule that the tree builder gives its root nets. At twice
+# the width as well, run close3 ended detailed routing with 18 M5 rect-only markers on the trunk.
+create_ndr -name clock_trunk -width *1 -spacing *2
 set trunk_rule [$block findNonDefaultRule clock_trunk]
 
 set sinks [lmap iterm [$clock_net getITerms] {list [$iterm getInst] [[$iterm getMTerm] getName]}]

@@ -35,7 +35,7 @@ Causes and fixes
   194 of them.
 - Insertion delay. In ``close2`` the latest flops were R2T scheduler entries near the clock pin, behind a leaf
   buffer that drove 17 gate copies and gate copies of 19 flops, 50 ps in the gate alone at SS. ``close3`` clones
-  the gates to at most 16 flops within 20 um (1,674 copies against 932) and gives the trunk twice the width.
+  the gates to at most 16 flops within 20 um (1,674 copies against 932) and gave the trunk twice the width.
 - DRC. ``flow/pdn_cleanup.tcl`` removed 9 single V8 cuts in the floorplan of ``close3``.
 - RTL comparison. Yosys merged staging's two bank write enables, which always hold the same value, into one flop
   named ``bank_write[1]`` whose net is ``bank_write[0]``. The RTL's bank 0 enable then had no partner, and every
@@ -73,9 +73,13 @@ fell from +26.8 ps after setup repair to -1.2 ps after hold repair. The worst pa
 from the read data of ``task_lookup/g_way[0].ram`` through the hit logic to ``task_lookup/s1_valid``. In ``close1``
 sign-off read setup 19.4 ps below the flow's figure, so ``close3`` is expected to miss setup at SS by some 20 ps.
 
-The detailed route of ``close3`` went from 31,134 violations after the first pass to 18 to 31 from the 8th
-iteration on, and was still iterating on the stubborn tiles when this record was written. Its GDS, sign-off and
-own checks were not reached.
+The detailed route of ``close3`` took 98 minutes on 10 threads at 34.4 GB. It went from 31,134 violations after
+the first pass to 18 to 31 from the 8th iteration on, and ended with 18, all of them
+``violation type: Rect Only`` on M5 on the trunk nets ``clock_trunk_0`` and ``clock_trunk_1``, where their
+double-width rule meets the vias. Run ``close1`` routed the same trunk at single width with no violation, so the
+trunk's width is single again since the commit that follows this record, and the effect of the width on the
+insertion delay was not measured apart from the gate copies. ``runs/routed.png`` is drawn from ``close3``'s GDS.
+Sign-off had started on ``close3`` (design and grid passed) and had not finished when this record was written.
 
 With every flop kept, the RTL comparison of the synthesized netlist passed its registers and macro inputs
 (run ``rtlkeep``, ``signoff run ... --only rtl``, 145 s). It failed only on the stale pending rows, and noted that

@@ -16,9 +16,9 @@ open stands in `signoff/pending` with its best figure and cause. The RTL is froz
 
 <img src="runs/routed.png" width="450" alt="routed layout">
 
-Routed layout of run `close1`, drawn from its GDS by `flow/route_picture.py`, M4 to M7 and the M9 straps: context
-banks along the south edge with M6 (red) running over them, staging in the south-east, hash ways in the north-west,
-the event queue in the north centre.
+Routed layout of run `close3`, which has not been through sign-off, drawn from its GDS by `flow/route_picture.py`,
+M4 to M7 and the M9 straps: context banks along the south edge with M6 (red) running over them, staging in the
+south-east, hash ways in the north-west, the event queue in the north centre.
 
 ## Targets and results
 
