@@ -63,26 +63,6 @@ proc scan_output_net {inst} {
   return [[$inst findITerm QN] getNet]
 }
 
-# The pin or port that carries a chain's last flop out to scan_out, found by walking back from the
-# port across the buffers that the flow put on the way.
-proc scan_tail {port} {
-  set sink [[ord::get_db_block] findBTerm $port]
-  set net [$sink getNet]
-  for {set depth 0} {$depth < 8} {incr depth} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      break
-    }
-    set inst [$driver getInst]
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
-      return $sink
-    }
-    set sink [$inst findITerm A]
-    set net [$sink getNet]
-  }
-  utl::error FLW 942 "No scan flop found behind $port"
-}
-
 set groups_total 0
 set chain_path $::env(RESULTS_DIR)/scan_chains.txt
 set chain_file [open $chain_path w]
@@ -90,7 +70,6 @@ foreach chain $chains {
   lassign $chain index scan_in scan_out length names
   set flops [lmap name $names {$block findInst $name}]
   set head [[[lindex $flops 0] findITerm SI] getNet]
-  set tail [scan_tail $scan_out]
 
   set positions [dict create]
   set position 0
@@ -103,10 +82,18 @@ foreach chain $chains {
     set mean [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 0}]] / double([llength $members])}]
     lappend groups [list $mean [lmap member $members {lindex $member 1}]]
   }
+  # The last flop stays last, so that the path to scan_out keeps its driver. That path may share a
+  # buffer with functional loads, and moving the buffer's input broke the function in run close3.
+  set last [lindex $flops end]
   set order {}
   foreach group [lsort -real -index 0 $groups] {
-    lappend order {*}[lindex $group 1]
+    foreach flop [lindex $group 1] {
+      if {$flop ne $last} {
+        lappend order $flop
+      }
+    }
   }
+  lappend order $last
   incr groups_total [llength $groups]
 
   set previous $head
@@ -116,8 +103,6 @@ foreach chain $chains {
     $input connect $previous
     set previous [scan_output_net $flop]
   }
-  $tail disconnect
-  $tail connect $previous
 
   puts $chain_file "chain $index $scan_in $scan_out $length"
   foreach flop $order {

@@ -79,7 +79,30 @@ the first pass to 18 to 31 from the 8th iteration on, and ended with 18, all of 
 double-width rule meets the vias. Run ``close1`` routed the same trunk at single width with no violation, so the
 trunk's width is single again since the commit that follows this record, and the effect of the width on the
 insertion delay was not measured apart from the gate copies. ``runs/routed.png`` is drawn from ``close3``'s GDS.
-Sign-off had started on ``close3`` (design and grid passed) and had not finished when this record was written.
+Sign-off ran on ``close3`` through ``make signoff`` and had not finished when this record was written. What it
+had printed by then:
+
+.. code-block:: text
+
+   FAIL  equiv        4 of 6 items passed, 332 s
+         fail registers: 6 of 15202 registers' next states differ from the synthesised netlist: task_lookup.hash_enable[0], ...
+         fail macros: 1 of 2234 macro inputs differ from the synthesised netlist: task_lookup.g_way[1].ram.ram/ce_in
+   OPEN  electrical   10 of 19 items passed, 415 s
+         fail slew/func/SS: 16 pins over; worst context_store/wire25018/A 0.3551 ns (at most 0.227)
+   FAIL  slack        49 of 54 items passed, 418 s
+         fail setup/func/SS: -0.019557 ns (at least 0), placement/command_ready$_SDFF_PN0_/QN to placement/fifo_entry[30].entry_gate/gate/ENA; 2 of 34243 endpoints miss
+         fail hold/func/FF: -0.001146 ns (at least 0), task_lookup/pending_itt[22]$_DFFE_PP_/QN to context_store/back_item[26]$_DFF_P_/SI; 1 of 34243 endpoints miss
+   FAIL  gatesim      16 of 24 items passed, 1197 s
+
+Design, size, structure, grid, crossings, bench, coverage, LVS, parasitics, corners, macros, power and IR drop
+passed. The eight gate-level runs that fail are those of the final netlist, so the layout changed the function.
+Reading ``flow/scan_order.tcl``, the likely cause is its last step, which moved the input of the cell that drives
+a chain's ``scan_out``. Where that cell is a buffer that placement repair shared with functional loads, those
+loads then read another flop. We have not proved this on the netlist. Since the commit that follows this record,
+each chain keeps its last flop, and nothing on the way to ``scan_out`` moves. It has not been run.
+
+The setup miss is the path of ``close1``'s worst slack (+6.9 ps there), from ``placement/command_ready`` to a
+gate copy's enable across the die. The slew misses are no longer ingress nets.
 
 With every flop kept, the RTL comparison of the synthesized netlist passed its registers and macro inputs
 (run ``rtlkeep``, ``signoff run ... --only rtl``, 145 s). It failed only on the stale pending rows, and noted that
@@ -89,6 +112,7 @@ cells against 52,526.
 Unchecked
 ---------
 
-Nothing of ``close2`` or ``close3`` ran through sign-off. Slew, clock slew, DRC, setup, hold and the IR drop on the
-new outline are unknown, and utilization on the frozen core is known only after global route. The RTL fix is
+Sign-off of ``close3`` was not complete when recorded: DRC, clock slew, gate-level figures after the fix, the
+project's own checks on extracted parasitics and the views were not read. Utilization on the frozen core is known
+only after global route. The RTL fix is
 seen on a synthesized netlist, not in a layout run.

@@ -11,7 +11,7 @@ north-east corner.
 and FF, with the verdict SIGNOFF FAIL. Setup and hold were met in every mode and corner there. Since then the die
 is 1.6:1 on the locked outline, the `rx_` pins lie above the context banks, the scan chains follow the clock
 leaves, the gate copies are smaller and synthesis keeps every flop. Those changes have reached global route in
-runs `close2` and `close3` and a detailed route in `close3`, but no sign-off (`runs/close3.rst`). Every item still
+runs `close2` and `close3`, and `close3` was routed and partly signed off, with new misses (`runs/close3.rst`). Every item still
 open stands in `signoff/pending` with its best figure and cause. The RTL is frozen at commit 3fb0748.
 
 <img src="runs/routed.png" width="450" alt="routed layout">
@@ -63,8 +63,10 @@ views and `runs/eco.rst` the ECO stage).
 
 Each stands in `signoff/pending`, with its figure and run:
 
-- Setup at SS: met in `close1` (+6.9 ps), but `close3` ended global route at -1.2 ps in the flow, on the
-  `task_lookup` hit path from way 0's read data. Sign-off has read setup about 19 ps below the flow.
+- Setup at SS: met in `close1` (+6.9 ps); -19.6 ps at 2 endpoints in `close3`'s partial sign-off, on the same
+  path from `placement/command_ready` across the die. Hold at FF: -1.1 ps at one scan input in `close3`.
+- Equivalence and gate simulation of the final netlist failed in `close3`: the scan reorder likely moved a buffer
+  shared with functional loads on the way to `scan_out`. Each chain now keeps its last flop; not yet run.
 - Slew across the context banks, clock slew at one balance buffer, 12 V8 cuts, insertion delay, register spread,
   SRAM offset and utilization: each has a fix in the flow that is not yet seen at sign-off.
 - RTL comparison: passes on the synthesized netlist with every flop kept (run `rtlkeep`), not yet in a layout run.
