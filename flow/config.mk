@@ -56,7 +56,7 @@ export POST_PDN_TCL = $(FLOW_DIR)/pdn_cleanup.tcl
 
 # PLACEMENT
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/port_release.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_post.tcl
 export SCAN_CHAINS = 16
 export PLACE_DENSITY = 0.50
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/global_connect.tcl
@@ -84,10 +84,10 @@ export CTS_ARGS = -clk_nets clock_root -sink_clustering_enable -repair_clock_net
 # REPAIR
 # Hold is repaired at both corners, with the delay cells (HB*) that flow.mk leaves usable, since the
 # SRAM inputs need 50 ps of hold each. The margins cover what sign-off's extraction took from the
-# flow's estimate after global-route repair in run close1: 19.4 ps of setup at SS (26.3 to 6.9) and
-# 7.9 ps of hold at FF (10.0 to 2.1), with 2 ps kept over the latter.
+# flow's estimate after global-route repair: 19.4 ps of setup at SS in run close1 (26.3 to 6.9) and
+# 11.1 ps of hold at FF in run close3 (10.0 to -1.1), with about 3 ps kept over each.
 export SETUP_SLACK_MARGIN = 25
-export HOLD_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 14
 export SLEW_MARGIN = 20
 export SKIP_REPORT_METRICS = 1
 

@@ -122,10 +122,13 @@ module placement (
   assign push = command_valid & !bypass;
   assign count_next = count + {5'd0, push} - {5'd0, pop};
 
+  // The entry at the write index takes the incoming command on every edge, pushed or not, so that its gate
+  // enable comes from the write index alone and not from S6's ready round trip. That entry is always free,
+  // because command_ready holds the count at 31 or below.
   for (genvar i = 0; i < 32; i++) begin : fifo_entry
     clock_gate entry_gate (
       .clock       (clk),
-      .enable      ((push & (write_index == 5'(i))) | !core_rst_n),
+      .enable      ((write_index == 5'(i)) | !core_rst_n),
       .test_enable (scan_en),
       .gated_clock (entry_clock[i])
     );
