@@ -45,7 +45,7 @@ SIGNOFF_OUT = build/signoff/dataout_engine
 signoff:
 	$(MAKE) --no-print-directory finish
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT) -j 8 || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT) -j 8 --record || status=1; \
 	$(MAKE) --no-print-directory checks REPORT_SPEF_SLOW=$(SIGNOFF_OUT)/parasitics/SS.spef \
 	  REPORT_SPEF_FAST=$(SIGNOFF_OUT)/parasitics/FF.spef || status=1; \
 	$(MAKE) --no-print-directory views VIEWS_PARASITICS=$(CURDIR)/$(SIGNOFF_OUT)/parasitics || status=1; \
