@@ -78,11 +78,11 @@ After the tree
   arrival at the registers, which exists only now. The flow has unset ``SDC_FILE`` by this step, so
   the hook reads the path from ``CTS_SDC_FILE``. ``flow/scan_enable.tcl`` then frees ``scan_en``
   again, as after the floorplan, so that shift paths get hold repair.
-- Setup and hold are repaired at both corners, with margins of 25 ps for setup and 10 ps for hold and
-  the HB delay cells allowed, and the design is legalized again. The margins are what sign-off's
-  extraction took from the flow's estimate after global-route repair in run ``close1``: setup 26.3 ps
-  in the flow against 6.9 ps at sign-off (SS), hold 10.0 ps against 2.1 ps (FF). The hold margin keeps
-  2 ps over that difference of 7.9 ps.
+- Setup and hold are repaired at both corners, with margins of 25 ps for setup and 14 ps for hold and
+  the HB delay cells allowed, and the design is legalized again. The margins cover what sign-off's
+  extraction took from the flow's estimate after global-route repair: setup 26.3 ps in the flow
+  against 6.9 ps at sign-off (SS) in run ``close1``, and hold 10.0 ps against -1.1 ps (FF) in run
+  ``close3``. Each keeps about 3 ps over that difference.
 
 Routing
 ~~~~~~~
@@ -106,7 +106,7 @@ Setting                           Value
 ``SKIP_CTS_REPAIR_TIMING``        1, since repair runs in ``cts_post.tcl`` after the SDC
 ``CTS_SDC_FILE``                  the SDC
 ``CTS_ARGS``                      ``clock_root`` only, gate clustering, SLVT buffers only
-``HOLD_SLACK_MARGIN``             5 ps
+``HOLD_SLACK_MARGIN``             14 ps
 ``MIN_CLK_ROUTING_LAYER``         M5
 ================================  ============================================================
 

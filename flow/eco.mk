@@ -17,22 +17,54 @@ ECO_SETUP_MARGIN ?= 5
 ECO_HOLD_MARGIN ?= 5
 ECO_SLEW_MARGIN ?= 5
 ECO_CLOCK_SLEW ?= 60
+# Detailed routes started again after DRT-1231, each with one more net's wires removed
+ECO_ROUTE_ROUNDS ?= 10
 
 ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
 	WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ECO_THREADS) \
 	DONT_USE_CELLS='$(FLOW_DONT_USE_ROUTE)'
 
-.PHONY: eco
+.PHONY: eco eco-route
 
 eco:
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS)
 	cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/scan_chains.txt $(ECO_RESULTS)/
-	$(ECO_LOCK) $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
+	rm -f $(ECO_RESULTS)/5_eco_edit.odb $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/eco_pins.txt
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
 	  ECO_ODB=$(FLOW_RESULTS)/6_final.odb ECO_SDC=$(FLOW_RESULTS)/6_final.sdc \
 	  ECO_SPEF_SLOW=$(abspath $(ECO_SPEF_DIR))/SS.spef ECO_SPEF_FAST=$(abspath $(ECO_SPEF_DIR))/FF.spef \
 	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	  ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) \
-	  > $(ECO_LOGS)/5_4_eco.log 2>&1 || { tail -20 $(ECO_LOGS)/5_4_eco.log; exit 1; }
+	  > $(ECO_LOGS)/5_4_eco.log 2>&1
 	grep -E '^ECO: ' $(ECO_LOGS)/5_4_eco.log
+	test -f $(ECO_RESULTS)/5_eco_edit.odb || { tail -20 $(ECO_LOGS)/5_4_eco.log; exit 1; }
+	$(MAKE) --no-print-directory eco-route ECO_ROUND=1
+
+# Routes the edited database in rounds from ECO_ROUND, so that a stopped route can go on from the
+# pins already in eco_pins.txt. A round that stops on anything but DRT-1231 ends the stage.
+ECO_ROUND ?= 1
+
+eco-route:
+	rm -f $(ECO_RESULTS)/5_route.odb
+	round=$(ECO_ROUND); \
+	while :; do \
+	  $(ECO_LOCK) $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl \
+	    > $(ECO_LOGS)/5_5_eco_route_$$round.log 2>&1; \
+	  grep -E '^ECO: ' $(ECO_LOGS)/5_5_eco_route_$$round.log; \
+	  if [ -f $(ECO_RESULTS)/5_route.odb ]; then break; fi; \
+	  pins=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$$/\1/p' \
+	    $(ECO_LOGS)/5_5_eco_route_$$round.log); \
+	  if [ -z "$$pins" ] || [ $$round -ge $(ECO_ROUTE_ROUNDS) ]; then \
+	    tail -20 $(ECO_LOGS)/5_5_eco_route_$$round.log; exit 1; \
+	  fi; \
+	  for pin in $$pins; do \
+	    if grep -qxF "$$pin" $(ECO_RESULTS)/eco_pins.txt 2>/dev/null; then \
+	      echo "ECO: DRT-1231 again at $$pin after its net was routed again"; exit 1; \
+	    fi; \
+	    echo "ECO: round $$round stopped at $$pin (DRT-1231)"; \
+	    echo "$$pin" >> $(ECO_RESULTS)/eco_pins.txt; \
+	  done; \
+	  round=$$((round + 1)); \
+	done
 	$(ECO_ORFS) do-finish
 	$(ECO_ORFS) do-gds

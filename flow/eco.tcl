@@ -19,32 +19,7 @@ set block [ord::get_db_block]
 set report_file $::env(REPORTS_DIR)/eco.rpt
 set report [open $report_file w]
 
-proc report_state {label} {
-  global report
-  set clock_slew 0.0
-  set clock_pin ""
-  foreach pin [all_registers -clock_pins] {
-    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-    if {$slew > $clock_slew} {
-      set clock_slew $slew
-      set clock_pin [get_full_name $pin]
-    }
-  }
-  set lines [list \
-    "$label setup worst slack [format %.2f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps" \
-    "$label setup total negative slack [format %.2f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]] ps" \
-    "$label hold worst slack [format %.2f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps" \
-    "$label hold total negative slack [format %.2f [sta::time_sta_ui [sta::total_negative_slack_cmd min]]] ps" \
-    "$label max slew violations [sta::max_slew_violation_count]" \
-    "$label max capacitance violations [sta::max_capacitance_violation_count]" \
-    "$label worst register clock slew [format %.2f $clock_slew] ps at $clock_pin"]
-  foreach line $lines {
-    puts "ECO: $line"
-    puts $report $line
-  }
-  report_check_types -max_slew -max_capacitance -violators -max_count 20
-}
-
+source $::env(FLOW_DIR)/eco_report.tcl
 report_state before
 
 # INCREMENTAL GLOBAL ROUTE
@@ -213,34 +188,8 @@ foreach name [dict keys $rerouted] {
 puts "ECO: cells added [llength $added], resized [llength $resized], removed $removed,\
   clock buffers resized [llength $resized_clock], nets routed again [dict size $rerouted]"
 
-# DETAILED ROUTE
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1]
-append_env_var route_args OR_SEED -or_seed 1
-append_env_var route_args OR_K -or_k 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-detailed_route {*}$route_args
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
-if {![design_is_routed]} {
-  utl::error FLW 940 "ECO: nets are left unrouted"
-}
-
-# FILL AND SUPPLIES
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
-
-# RESULT ON NEW PARASITICS
-# Only the rerouted nets lack sign-off's parasitics, so the whole design is extracted once more,
-# after the database is written.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(RESULTS_DIR)/5_route_eco.spef
-write_spef $spef
-read_spef -corner slow $spef
-read_spef -corner fast $spef
-report_state after
+# EDITED DATABASE
+# eco_route.tcl routes it in sessions of its own, so that a route stopped by DRT-1231 can start again.
 close $report
+orfs_write_db $::env(RESULTS_DIR)/5_eco_edit.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_eco_edit.sdc
