@@ -110,6 +110,30 @@ Setting                           Value
 ``MIN_CLK_ROUTING_LAYER``         M5
 ================================  ============================================================
 
+Results
+~~~~~~~
+
+Run ``rel1`` (commit d441c98), on sign-off's extracted parasitics, late arrivals with the SDC's derates:
+
+================================  ==============  ==============  ==============
+Figure                            SS              FF              Limit
+================================  ==============  ==============  ==============
+Insertion delay                   378.5 ps        277.3 ps        350 ps
+Skew                              87.6 ps         75.5 ps         80 ps
+Register spread                   46.2 ps         37.9 ps         35 ps
+SRAM offset                       12.4 ps         20.1 ps         15 ps
+================================  ==============  ==============  ==============
+
+Sign-off passed the tree's clock slew (50.2 ps at TT) and the port skew (38.7 ps at SS), and gives a skew of
+78.5 ps by its own measure. ``runs/rel1_clock_arrivals.txt`` lists every SRAM clock pin against its capturing
+flops.
+
+The M6 and M7 wire values that the tree is built with read low against extraction. On one staging read
+register of run ``close3`` the trunk took 105.9 ps on the placement's estimate and 138.2 ps extracted, and the
+leaf stage 44.4 ps against 58.6 ps. A tree that meets 350 ps on the estimate therefore misses it once routed.
+Staging's read registers, behind their gate copies, are the latest group (mean 360 ps at SS), and
+``task_lookup``'s flops the earliest (from 300 ps).
+
 Measurement
 -----------
 

@@ -6,7 +6,7 @@ active-low reset, ``rst_n``. These notes are for the chip team that places its f
 port. What is seen at the ports is specified in the Data-Out engine interface, and the floorplan and budgets are
 derived in the Data-Out engine design specification.
 
-Measured figures come from run ``close1`` (commit 602d5cb).
+Measured figures come from run ``rel1`` (commit d441c98), the run that passed sign-off.
 
 Outline
 -------
@@ -14,17 +14,13 @@ Outline
 The block is a rectangle with its origin at the south-west corner of the die and a margin of 2.16 um from every
 die edge to the core.
 
-==================  ========================  ========================  ===================================
-Outline             Die (um)                  Core (um)                 Use
-==================  ========================  ========================  ===================================
-Plan                298.08 x 186.30           293.76 x 181.98           The outline for the chip floorplan
-Run ``close1``      296.784 x 187.110         292.464 x 182.790         The outline that every measured
-                                                                        figure below was made on
-==================  ========================  ========================  ===================================
+==================  ========================  ========================
+Outline             Die (um)                  Core (um)
+==================  ========================  ========================
+Plan and ``rel1``   298.08 x 186.30           293.76 x 181.98
+==================  ========================  ========================
 
-The planned die is 55,532 um2 at a width to height ratio of 1.600. The macros stand against the core edges and
-the pin spans follow the macros, so the positions of run ``close1`` below move with the outline, by up to about
-1.3 um.
+The die is 55,532 um2 at a width to height ratio of 1.600.
 
 Pins
 ----
@@ -52,23 +48,23 @@ Ports                  Edge     Span                                        Neig
 ``clk``                north    2 um west of the north-east corner, on M7   Chip clock spine
 =====================  =======  ==========================================  ========================================
 
-In the plan the 431 ``rx_`` pins lie on the west edge from about y = 88 um (2 um above the top of the context
-banks at 86.16 um) to about y = 184 um, with the payload pins lowest, ``rx_active`` next and the header pins
-highest. Run ``close1`` was routed with the earlier pin plan, with ``rx_data`` on the lower half of the west edge
-from y = 2.17 to 92.36 um, ``rx_active`` at 93.56 um and ``rx_hdr_`` from 94.81 to 184.86 um. There the payload
-nets ran east over the context banks, where no repeater can stand, and broke the slew limit, which is why the
-pins move.
+The 431 ``rx_`` pins lie on the west edge above the context banks, whose top is at 86.16 um. An earlier pin plan
+put ``rx_data`` beside the bank row, and its nets ran east over the banks, where no repeater can stand, and
+broke the slew limit.
 
-Other pin positions of run ``close1``:
+Pin positions of run ``rel1``:
 
 ==================  ==========================  ==========
 Ports               Position (um)               Layers
 ==================  ==========================  ==========
+``rx_data*``        y = 88.28 to 145.84         M4, M6
+``rx_active``       y = 146.03                  M4
+``rx_hdr_*``        y = 146.27 to 184.19        M4, M6
 ``setup_*``         x = 109.16 to 164.27        M5, M7
 ``rst_n``, scan     x = 165.80 to 194.90        M5, M7
-``r2t_*``           x = 196.62 to 292.48        M5, M7
-``place_*``         y = 51.13 to 184.91         M4, M6
-``clk``             x = 294.80                  M7
+``r2t_*``           x = 196.62 to 293.77        M5, M7
+``place_*``         y = 51.13 to 184.14         M4, M6
+``clk``             x = 296.08                  M7
 ==================  ==========================  ==========
 
 Inside the block, signals are routed on M2 to M7, M1 and M2 carry the follow-pin rails, M8 holds supply straps
@@ -84,11 +80,14 @@ it:
 ===========================================  ===========  ===========
 Insertion delay from the ``clk`` pin         SS           FF
 ===========================================  ===========  ===========
-Latest sink, extracted, run ``close1``       353.0 ps     260.7 ps
+Latest sink, extracted, run ``rel1``         378.5 ps     277.3 ps
+Mean at the port registers, sign-off         311.6 ps     221.7 ps
 ===========================================  ===========  ===========
 
-``scripts/clock_report.tcl`` measures these on sign-off's extracted parasitics. The specification's limit is
-350 ps, so the block is 3.0 ps over it at SS, and this miss stands in the sign-off pending list. The figure
+``scripts/clock_report.tcl`` measures the latest sink on sign-off's extracted parasitics, as a late arrival with
+the SDC's 5% derate. The specification's limit is 350 ps, so the block is 28.5 ps over it at SS, and this miss
+stands in the sign-off pending list. The chip balances to the mean at the port registers, which the port budgets
+count from. The figure
 includes the SRAM clock pins, whose loads come from the typical-only macro views (see Estimates).
 
 Port budgets
@@ -134,7 +133,7 @@ Power
 The block has two supply nets, ``VDD`` and ``VSS``, and its supply pins are the vertical M9 straps of its mesh
 (``flow/pdn.tcl``): 1.6 um wide, one ``VDD`` and one ``VSS`` strap in every 10.8 um, 5.4 um apart. In run
 ``close1`` each net had 27 straps, ``VSS`` at x = 4.86 um and every 10.8 um after, ``VDD`` at x = 10.26 um and
-every 10.8 um after, from y = 2.15 to 184.96 um. Inside the block, via stacks join the straps to the M1 and M2
+every 10.8 um after, from y = 2.15 to 184.96 um, and run ``rel1`` has the same 27 straps a net. Inside the block, via stacks join the straps to the M1 and M2
 follow-pin rails, and M8 straps at the same pitch over each macro join the straps to the M5 straps on the macro's
 M4 supply pins.
 
@@ -145,14 +144,16 @@ strap is fed in sign-off's drop analysis, so the chip should reach all of them.
 ========================================  ======================================================
 Power figure                              Value
 ========================================  ======================================================
-Power in the workload, run ``close1``     121.1 mW at TT in func, of which 98.8 mW is counted
+Power in the workload, run ``rel1``       123.3 mW at TT in func, of which 98.8 mW is counted
                                           for the macros (estimate)
 Macro power assumed, per macro            4 mW for ``fakeram_256x128`` and ``fakeram7_64x256``,
                                           2 mW for ``fakeram_256x64`` and ``fakeregfile_128x64``,
                                           52 mW for the 16 macros
-Static IR drop, run ``close1``            2.29% on ``VDD`` and 2.27% on ``VSS`` (estimate),
-                                          worst at the event queue macro
-                                          ``recovery/queue_low``, against 3% per rail
+Static IR drop, run ``rel1``              2.85% on ``VDD`` and 2.27% on ``VSS`` (estimate),
+                                          worst just north of the context banks
+                                          on ``VDD`` and at the event queue macro
+                                          ``recovery/queue_low`` on ``VSS``,
+                                          against 3% per rail
 ========================================  ======================================================
 
 The workload is the bench's sustained run at one payload beat per cycle, and its activity is counted over the
@@ -185,8 +186,8 @@ Scan
 The flow swaps every flop for an ``SDFH`` scan flop and stitches 16 chains, chain i from ``scan_in[i]`` to
 ``scan_out[i]``. ``flow/scan_stitch.tcl`` writes the order of every chain to ``scan_chains.txt`` with the placement
 results of the run: a line ``chain i scan_in[i] scan_out[i] length`` for each chain, followed by its flops one a
-line, from ``scan_in`` to ``scan_out``. In run ``close1`` the chains held 15,202 flops, 950 in each chain but
-chains 7 and 15, which held 951. The SRAM macros are not on the chains.
+line, from ``scan_in`` to ``scan_out``. In run ``rel1`` the chains held 15,204 flops, 950 in each of 12 chains and
+951 in the other 4. The SRAM macros are not on the chains.
 
 - ``SDFH`` has only the inverted output ``QN``, so every flop of a chain inverts the data it passes on. The test
   program takes each chain's polarity from the final netlist, where any inverter that the flow put on the way also

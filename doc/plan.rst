@@ -230,7 +230,7 @@ Estimate before layout                   10,929 um2 of routed cells
 Routed cell area, run ``full2``          10,997 um2 of cells and 155 um2 of taps
 Macro area                               17,719 um2
 Core area at 54%                         (10,997 + 155 + 17,719) / 0.54 = 53,465 um2
-Die area at 54%, 2.16 um margin         about 55,531 um2
+Die area at 54%, 2.16 um margin          about 55,531 um2
 Die width x height at 1.6:1              298.080 x 186.300 um (55,532 um2)
 Core width x height                      293.760 x 181.980 um (53,459 um2)
 =======================================  =====================================
@@ -254,7 +254,9 @@ placement out on the east edge, and setup and R2Ts on the north edge.
   = 45.44 um wide with the pins of both macros facing the 12 um channel between them. The four pairs end
   15 + 4 x 45.44 = 196.8 um from the core's west edge. The channels have no rows, so the read multiplexers and
   the SRAM input drivers sit north of the banks. With logic in the channels, its wires crossed the macros, where
-  M6 is the only horizontal layer, and global routing overflowed.
+  M6 is the only horizontal layer, and global routing overflowed. The global placer still puts some cells over
+  the bank row, so every cell there moves to the first row north of it before detailed placement. Left to the
+  legalizer, some went to the staging channel, and their wires back across the die broke the slew limit.
 - South-east: the staging pair abuts bank 3 and ends at the east edge. Its channel takes what is left,
   289.2 - 196.8 - 66.5 = 25.9 um, and must stay at 22 um or more because it carries 1,042 pins north. The rotator
   and the ``place_`` registers sit above it against the east edge.

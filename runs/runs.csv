@@ -23,3 +23,5 @@ clean2,602d5cb,GDS and full sign-off from a clean clone,6.9,0.0,2.1,0,12 markers
 close2,ce7a4ac+uncommitted,global route,26.2,,10.0,0,not run,10965.5,,1.6:1 die; rx_ pins above the banks; scan order by leaf; 3509 hold buffers; clock 365.0 ps and 75.7 ps at SS at the tree (estimate)
 close3,15d38d6,detailed route (not finished when recorded),-1.2,,10.0,0,not run,11271.6,,gate copies of 16 flops in 20 um; double-width trunk; 4002 hold buffers; clock 345.4 ps and 67.5 ps at SS at the tree (estimate)
 rtlkeep,3d81f0d,synthesis and RTL comparison,,,,,,,52356,every flop cell kept; rtl registers and macro inputs pass on the synthesized netlist
+close3_signoff,15d38d6,GDS and partial sign-off,-19.6,-34.2,-1.1,0,34 judged markers; 18 router violations,11271.6,65080,command_ready to FIFO entry gate; 16 slew pins at SS; equiv and 8 gate-level runs failed; clock 398.4 ps and 87.6 ps at SS extracted; SIGNOFF FAIL
+rel1,d441c98,GDS and full sign-off from a clean clone,18.1,0.0,0.2,0,0 markers (114 of 570 windows),11268.4,66275,FIFO entry gates on the write index; bank-row cells moved north; hold margin 14 ps; SIGNOFF PASS; clock 378.5 ps and 87.6 ps at SS extracted; utilization 54.51%

@@ -7,74 +7,70 @@ recovery R2Ts and reissued R2Ts to the transmit PDU builder. It is one flat bloc
 about 50,000 standard cells and 16 SRAM macros, full scan and clock gating, and its clock enters at the
 north-east corner.
 
-**Status: not signed off.** Sign-off last ran in full on run `close1` (commit 602d5cb) in every mode at SS, TT
-and FF, with the verdict SIGNOFF FAIL. Setup and hold were met in every mode and corner there. Since then the die
-is 1.6:1 on the locked outline, the `rx_` pins lie above the context banks, the scan chains follow the clock
-leaves, the gate copies are smaller and synthesis keeps every flop. Those changes have reached global route in
-runs `close2` and `close3`, and `close3` was routed and partly signed off, with new misses (`runs/close3.rst`). Every item still
-open stands in `signoff/pending` with its best figure and cause. The RTL is frozen at commit 3fb0748.
+**Status: SIGNOFF PASS, not signed off against the specification.** Run `rel1`, one `make signoff` from a
+clean clone of commit d441c98, gave SIGNOFF PASS in func, shift and capture at SS, TT and FF (`runs/rel1.rst`).
+The project's own checks on the same database miss the specification's insertion delay (378.5 ps against
+350 ps) and skew (87.6 ps against 80 ps), the utilization fixed at RTL freeze (54.51% against 54%), and the
+plan's register spread and SRAM offset. Each stands in `signoff/pending` with its figure and cause, so the block
+is not released. The RTL is frozen at commit 3fb0748, with one change since, in the command FIFO, for the setup
+path of run `close3`.
 
 <img src="runs/routed.png" width="450" alt="routed layout">
 
-Routed layout of run `close3`, which has not been through sign-off, drawn from its GDS by `flow/route_picture.py`,
-M4 to M7 and the M9 straps: context banks along the south edge with M6 (red) running over them, staging in the
-south-east, hash ways in the north-west, the event queue in the north centre.
+Routed layout of run `rel1`, drawn from its GDS by `flow/route_picture.py`, M4 to M7 and the M9 straps: context
+banks along the south edge with M6 (red) running over them, staging in the south-east, hash ways in the
+north-west, the event queue in the north centre.
 
 ## Targets and results
 
-| Item | Target | Measured | Run |
+Every figure is from run `rel1` at commit d441c98.
+
+| Item | Target | Measured | Source |
 |---|---|---|---|
-| Setup at SS | 1111 ps, 30 ps uncertainty | +6.9 ps in func and capture, +5,429.8 ps in shift | `close1`, sign-off |
-| Setup at TT and FF | met | +229.6 ps and +316.2 ps | `close1`, sign-off |
-| Hold at SS, TT and FF | closed | +23.4, +13.0 and +2.1 ps | `close1`, sign-off |
-| Slew | 227 ps (SDC) | 18 pins over at SS, worst 426 ps | `close1`, sign-off |
-| Clock slew | 60 ps at TT | 84.1 ps at 4 flops | `close1`, sign-off |
-| Insertion delay | 350 ps | 353.0 ps at SS, 260.7 ps at FF (extracted) | `close1`, `scripts/clock_report.tcl` |
-| Skew | 80 ps | 76.0 ps at SS, 65.7 ps at FF (extracted) | `close1`, `scripts/clock_report.tcl` |
-| Hold buffers | under 10% of cell area | 8.66% | `close1`, `scripts/cell_mix.tcl` |
-| SLVT share | at most 28% of cells | 15.24% | `close1`, `scripts/cell_mix.tcl` |
-| Outline | 1.6:1, 54% | 54.55% of the frozen core 292.464 x 182.790 um; the die is now 298.08 x 186.30 um, 1.600:1 | `close1`, `scripts/cell_mix.tcl`; die from commit f8cff1c |
-| Cells | about 50,000 | 52,526 synthesized at `R2T_DEPTH` 32; 67,416 routed without taps | `close1` |
-| Static IR | 3% per rail | 2.29% VDD, 2.27% VSS | `close1`, sign-off |
-| DRC | no class beyond a stock block's | 12 V8 markers in 114 of 570 windows | `close1`, sign-off |
-| Scan chains | every flop, pattern shifted through | 16 chains, 15,202 flops, pass | `close1`, `scripts/scan_shift_sim.py` |
-| Control outputs after reset | none unknown | none | `close1`, `scripts/xcheck_sim.py` |
-| Gate simulation | all bench runs | 24 of 24 | `close1`, sign-off |
-| RTL comparison | final netlist matches the RTL | 464 registers of the R2T request stage differ | `close1`, sign-off |
-| Payload throughput | 1000 beats per kcycle | 1000 | `close1`, sign-off bench |
-| Header rate | 500 per kcycle | 500 | `close1`, sign-off bench |
-| Header to first write | at most 9 cycles | 8 (TTT and hash paths) | bench, `+test=same_task`, `+test=unsolicited` |
-| Coverage | 90% lines and branches | passed | `close1`, sign-off |
-| Mutants | 26 of 30, 14 of 20 | passed | `close1`, sign-off |
-| Power | | 121.1 mW in the workload | `close1`, sign-off |
-| Sign-off | SIGNOFF PASS at both corners | SIGNOFF FAIL | `close1` |
+| Sign-off | SIGNOFF PASS at both corners | SIGNOFF PASS, 28 checks passed, in func, shift and capture at SS, TT and FF | sign-off |
+| Setup at SS | 1111 ps, 30 ps uncertainty | +18.1 ps in func and capture, +5,437.8 ps in shift | sign-off |
+| Setup at TT and FF | met | +214.7 ps and +304.4 ps | sign-off |
+| Hold at SS, TT and FF | closed | +29.1, +15.4 and +0.2 ps | sign-off |
+| Slew and capacitance | 227 ps and the library's limits | 0 pins over, worst 220.4 ps at SS | sign-off |
+| Clock slew | 60 ps at TT | 50.2 ps | sign-off |
+| Port skew | 55.6 ps in func | 38.7 ps at SS | sign-off |
+| Insertion delay | 350 ps | **378.5 ps** at SS, 277.3 ps at FF (extracted) | `scripts/clock_report.tcl` |
+| Skew | 80 ps | **87.6 ps** at SS, 75.5 ps at FF (extracted, with the 5% derate); sign-off's own figure is 78.5 ps | `scripts/clock_report.tcl` |
+| Hold buffers | under 10% of cell area | 5.41%, 5,975 buffers | `scripts/cell_mix.tcl` |
+| SLVT share | at most 28% of cells | 15.00% | `scripts/cell_mix.tcl` |
+| Outline | 1.6:1, 54% | die 298.08 x 186.30 um, 1.600:1, 55,532 um2; **54.51%** of the core | sign-off, `scripts/cell_mix.tcl` |
+| Cells | about 50,000 | 52,690 synthesized; 66,275 placed without fill and taps | sign-off |
+| Static IR | 3% per rail | 2.85% on VDD, 2.27% on VSS | sign-off |
+| DRC | no class beyond a stock block's | none, in 114 of 570 windows | sign-off |
+| LVS, equivalence, RTL comparison | pass | pass; 7 of 48,418 RTL compare points rest on random cycles | sign-off |
+| Gate simulation | all bench runs | 24 of 24, the reset runs among them | sign-off |
+| Scan chains | every flop, pattern shifted through | 16 chains, 15,204 flops, pass | `scripts/scan_shift_sim.py` |
+| Control outputs after reset | none unknown | none | `scripts/xcheck_sim.py` |
+| Payload throughput | 1000 beats per kcycle | 1000 | sign-off bench |
+| Header rate | 500 per kcycle | 500 | sign-off bench |
+| Coverage, mutants | 90% lines and branches; mutant limits | 100% and 100%; passed | sign-off |
+| Power | | 123.3 mW in the workload at TT, 98.8 mW of it the SRAMs' assumed power | sign-off |
 
-The table above is run `close1`'s, the last with sign-off. At the tree and at global route, on the placement and
-global-route estimates, run `close3` (commit 15d38d6) gave insertion delay 345.4 ps at SS, skew 67.5 ps, register
-spread 36.6 ps, SRAM offset 8.3 ps, 4,002 hold buffers (3.62% of cell area) and setup -1.2 ps in the flow
-(`runs/close3.rst`).
-
-The run records are in `runs/` (`runs/runs.csv` holds the table of runs, `runs/full2.rst` the first full pass,
-`runs/close1.rst` the second, `runs/close3.rst` the third, `runs/close1_paths.txt` the worst path of each mode,
-`runs/close1_clock_arrivals.txt` each SRAM clock pin against its capturing flops, `runs/views.rst` the hand-off
-views and `runs/eco.rst` the ECO stage).
+`runs/signoff.csv` holds sign-off's recorded figures of the run, and `runs/rel1_clock_arrivals.txt` each SRAM
+clock pin against its capturing flops at SS and FF.
 
 ## Open items
 
-Each stands in `signoff/pending`, with its figure and run:
+Each stands in `signoff/pending`, with its figure and cause. Each has missed in three passes (`close1`,
+`close3`, `rel1`):
 
-- Setup at SS: met in `close1` (+6.9 ps); -19.6 ps at 2 endpoints in `close3`'s partial sign-off, on the same
-  path from `placement/command_ready` across the die. Hold at FF: -1.1 ps at one scan input in `close3`.
-- Equivalence and gate simulation of the final netlist failed in `close3`: the scan reorder likely moved a buffer
-  shared with functional loads on the way to `scan_out`. Each chain now keeps its last flop; not yet run.
-- Slew across the context banks, clock slew at one balance buffer, 12 V8 cuts, insertion delay, register spread,
-  SRAM offset and utilization: each has a fix in the flow that is not yet seen at sign-off.
-- RTL comparison: passes on the synthesized netlist with every flop kept (run `rtlkeep`), not yet in a layout run.
-- `runs/signoff.csv` is not recorded.
-- The ECO stage (`make eco`) does not route: both trial routes stopped on DRT-1231 at pins that it had not
-  touched (`runs/eco.rst`).
+- Insertion delay, 378.5 ps at SS against 350 ps. Five tree levels lie below a trunk of 114 to 138 ps, and the
+  tree is built on a clock wire estimate that extraction shows 20 to 30% optimistic.
+- Skew, 87.6 ps at SS against 80 ps, with staging's gated read registers latest and `task_lookup`'s flops
+  earliest. Measured on late arrivals with the 5% derate; sign-off's own skew figure, 78.5 ps, is not judged
+  against a limit.
+- Utilization, 54.51% of the frozen core against 54%.
+- The plan's register spread (46.2 ps against 35 ps) and SRAM offset (20.1 ps at FF against 15 ps).
 
-The block is not signed off, and release 1.0 has not been made.
+The ECO stage (`make eco`) now starts its route again after each DRT-1231 stop; its trial on run `close3` is in
+`runs/eco.rst`. Run `rel1` closed sign-off without it.
+
+Release 1.0 has not been made: `signoff run --release` waits until nothing is pending.
 
 ## Documents
 
@@ -103,8 +99,8 @@ rumur (Debian package) for `make model`.
 | `make checks` | The project's own measurements on the final results of `FLOW_VARIANT` |
 | `make bank-crossings`, `make hold-report` | Nets that cross the context bank row at global route; hold buffers by what they feed |
 | `make views` | The hand-off views of a routed `FLOW_VARIANT` (below) |
-| `make eco` | The ECO stage on a routed `FLOW_VARIANT` (`runs/eco.rst`; it does not yet route) |
-| `make signoff` | The flow from a clean checkout to GDS, then `signoff`, `make checks` and `make views` on it; fails if any fails. Hours long, not in CI |
+| `make eco`, `make eco-route` | The ECO stage on a routed `FLOW_VARIANT`, and its route rounds alone (`runs/eco.rst`) |
+| `make signoff` | The flow from a clean checkout to GDS, then `signoff --record`, `make checks` and `make views` on it; fails if any fails. About 2.5 hours on 15 cores, not in CI |
 
 `build/` may be a link to a folder outside the checkout; every result is rebuilt from the committed files.
 
