@@ -142,3 +142,37 @@ Unchecked and open
 - The checks of ``flow/views_compare.tcl`` were seen to fail once: a Liberty copy without ``rx_hdr_valid`` stopped
   it with ``LEF pin rx_hdr_valid has no port in the Liberty view``, and ``make views-sdc`` with a parasitics folder
   that does not exist stopped at ``cannot read file .../SS.spef``.
+
+Views of run rel1
+-----------------
+
+``make signoff`` built the views of run ``rel1`` (commit d441c98) into ``build/views/base`` of its clone, and
+``make views-compare`` then timed them against the block, with the sessions above. The LEF holds 1,256 signal
+pins and both supplies on 298.08 x 186.30 um, and each Liberty view 1,256 pins and 1,921 timing groups. Worst
+port of each group in func with the 5% derates, in ps from the clock edge at ``clk``:
+
+============  ==========================  ========  =========  ========  =========
+Group         Figure                      SS flat   SS model   FF flat   FF model
+============  ==========================  ========  =========  ========  =========
+``rx_``       Input setup                 207.0     173.9      42.6      23.2
+``rx_``       Input hold                  180.9     158.7      163.7     148.9
+``rx_``       Clock to output, latest     494.9     494.5      341.7     341.2
+``rx_``       Clock to output, earliest   385.9     409.7      270.4     287.0
+``setup_``    Input setup                 14.0      -10.4      -49.5     -64.8
+``setup_``    Input hold                  191.1     172.6      159.5     147.2
+``setup_``    Clock to output, latest     484.7     484.4      319.9     319.6
+``setup_``    Clock to output, earliest   373.9     393.8      256.4     267.8
+``r2t_``      Input setup                 199.9     166.5      50.5      31.0
+``r2t_``      Input hold                  75.3      49.5       94.2      77.3
+``r2t_``      Clock to output, latest     513.8     513.6      341.2     340.9
+``r2t_``      Clock to output, earliest   368.8     388.8      243.4     256.6
+``place_``    Input setup                 -67.7     -88.6      -97.6     -110.7
+``place_``    Input hold                  164.6     144.8      150.6     137.1
+``place_``    Clock to output, latest     500.3     499.8      327.4     327.0
+``place_``    Clock to output, earliest   367.2     383.2      245.3     255.4
+============  ==========================  ========  =========  ========  =========
+
+Without the derates, setup and hold agree to 0.0 ps and the latest output change to within 0.5 ps. The model's
+setup and hold times are 12 to 34 ps short of the derated block's, and its earliest output change 10 to 24 ps
+late, the same two optimistic differences as in ``close1``. The boundary SDCs give the mode SDCs' port slacks to
+0.0 ps in func at both corners.

@@ -120,6 +120,6 @@ rumur (Debian package) for `make model`.
 | Boundary SDC, func, shift and capture at SS and FF | `make views-sdc` | `dataout_engine_<mode>_<corner>.sdc` |
 | LEF and Liberty read back and timed against the block | `make views-compare` | `logs/compare_<corner>_abstract.log` |
 
-The views of run `close1` were built and compared (`runs/views.rst`). The Liberty abstract leaves out the SDC's
-derates and the early clock-to-output, so it is 10 to 37 ps optimistic at the ports; integration should time hold
-on the netlist with the SPEF.
+`make signoff` builds them for its run. The views of run `rel1` were built that way and compared with the block
+(`runs/views.rst`). The Liberty abstract leaves out the SDC's derates and the early clock-to-output, so it is 10
+to 34 ps optimistic at the ports in that run; integration should time hold on the netlist with the SPEF.
