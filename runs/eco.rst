@@ -54,6 +54,46 @@ away, so the rule of neighbouring cells does not catch it. Removing the named ne
 is the cure we know of, at 20 minutes a round. The stage therefore does not yet route to a clean database,
 and no GDS, DRC or timing after the change was produced.
 
+Routing in rounds, run close3
+-----------------------------
+
+The stage now writes the edited database (``5_eco_edit.odb``) and routes it in sessions of its own
+(``flow/eco_route.tcl``, ``make eco-route``). When a route stops with DRT-1231, ``flow/eco.mk`` takes the pin
+from the log, adds it to ``eco_pins.txt`` and starts another round, in which that pin's net also loses its
+wires. A pin that stops a round a second time, any other error, or a tenth round ends the stage. This follows
+the closing notes of the sign-off command's documentation, where 40 hold buffers on a smaller block routed clean
+once the named nets were routed again.
+
+We ran it on run ``close3`` (commit 15d38d6) with sign-off's parasitics of that run, on 6 threads, at commit
+57407dc and after. Before the change the stage read sign-off's figures: setup -19.56 ps, hold -1.15 ps and 59
+slew violations over the three corners' view. The edit added 31 cells (29 hold buffers and 2 slew buffers),
+resized one inverter and removed the wires of 558 nets, those of 187 neighbouring cells among them.
+
+======  =====================================================================  ==========================
+Round   End                                                                    Time
+======  =====================================================================  ==========================
+1       DRT-1231 at ``placement/entry[758]/D``, 10% into the first pass        1 min of routing
+2       Passed that pin. First pass 3,148 violations, then 211 after the       41 min in all
+        first optimization pass. DRT-1231 at
+        ``context_store/check_context[238]/D`` in the second
+3       Both nets routed again. No DRT-1231 in 47 passes, which went           45 min when recorded,
+        3,148, 213, 112, 12, then between 6 and 22 violations, and stood       still running
+        at 6 for the last 8
+======  =====================================================================  ==========================
+
+A first try of round 2 was stopped in its second optimization pass to leave the memory to run ``rel1``'s
+detailed route, and started again from the same database once that route had ended.
+
+Round 3 was still oscillating, like the full routes of ``close3``, when this record was written, so the stage
+has produced no clean database, GDS or sign-off yet. The rounds remove the DRT-1231 stops that ended every
+earlier trial. The remaining violations are the router's, and ``DETAILED_ROUTE_END_ITERATION`` (64) ends the
+route; ``design_is_routed`` then fails the round if nets are left open, but a route that ends with markers
+writes its database, so the stage's result must go through sign-off's routing and DRC checks.
+
+The DRT-1231 stops are not confined to the first pass: the router also loses a pin's access point in its
+optimization passes, where it reroutes neighbours of the changed nets. Each such stop costs the whole
+session again, about 30 minutes, since a round starts from the edited database.
+
 Time and memory
 ---------------
 
@@ -86,5 +126,5 @@ Unchecked
   extraction placed before detailed routing, was started and stopped before routing, since the lock was
   needed for the stage itself. The other candidates (many destroyed nets, buffers legalized far from their nets,
   routing without the incremental global route) were not tried.
-- No route converged, so the stage's figures after the change, its GDS and sign-off's DRC and LVS on it
-  are missing. Clearing the guides of unchanged nets, which might lower the memory, was not tried.
+- In run ``close1`` no route converged, so the stage's figures after the change, its GDS and sign-off's DRC and
+  LVS on it are missing there. Clearing the guides of unchanged nets, which might lower the memory, was not tried.

@@ -1,5 +1,5 @@
 First full pass: routing, clock tree and sign-off
-================================================
+=================================================
 
 Run ``full2`` took the design from synthesis to GDS at commit 32e5bc5 (``make -f flow/flow.mk finish
 FLOW_VARIANT=full2``, 8 threads), on the outline of before RTL freeze (core 291.330 x 181.980 um). Sign-off ran
@@ -107,8 +107,11 @@ Hold-buffer area               6.29% (6,775)    under 10%
 SLVT share of cells            15.67%           at most 28%
 Utilization                    54.46%           54%
 Cells without taps             64,673           100,000
-Scan chains                    16, 15,208 flops, 1,048 bits shifted right
-Control outputs after reset    none unknown in 401 cycles
+Scan chains                    16, 15,208       every flop, each
+                               flops, 1,048     bit right
+                               bits right
+Control outputs after reset    none unknown in  none unknown
+                               401 cycles
 =============================  ===============  ================
 
 Causes and fixes

@@ -67,8 +67,9 @@ Each stands in `signoff/pending`, with its figure and cause. Each has missed in 
 - Utilization, 54.51% of the frozen core against 54%.
 - The plan's register spread (46.2 ps against 35 ps) and SRAM offset (20.1 ps at FF against 15 ps).
 
-The ECO stage (`make eco`) now starts its route again after each DRT-1231 stop; its trial on run `close3` is in
-`runs/eco.rst`. Run `rel1` closed sign-off without it.
+The ECO stage (`make eco`) now starts its route again after each DRT-1231 stop. On run `close3` its third round
+passed every such stop but was still at 6 router violations after 47 passes when recorded, so the stage has not
+yet given a clean database (`runs/eco.rst`). Run `rel1` closed sign-off without it.
 
 Release 1.0 has not been made: `signoff run --release` waits until nothing is pending.
 
