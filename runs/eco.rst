@@ -76,19 +76,27 @@ Round   End                                                                    T
 2       Passed that pin. First pass 3,148 violations, then 211 after the       41 min in all
         first optimization pass. DRT-1231 at
         ``context_store/check_context[238]/D`` in the second
-3       Both nets routed again. No DRT-1231 in 47 passes, which went           45 min when recorded,
-        3,148, 213, 112, 12, then between 6 and 22 violations, and stood       still running
-        at 6 for the last 8
+3       Both nets routed again. No DRT-1231 in 48 passes, which went           60 min of routing
+        3,148, 213, 112, 12, then between 6 and 22 violations, and ended
+        at 6
 ======  =====================================================================  ==========================
 
 A first try of round 2 was stopped in its second optimization pass to leave the memory to run ``rel1``'s
 detailed route, and started again from the same database once that route had ended.
 
-Round 3 was still oscillating, like the full routes of ``close3``, when this record was written, so the stage
-has produced no clean database, GDS or sign-off yet. The rounds remove the DRT-1231 stops that ended every
-earlier trial. The remaining violations are the router's, and ``DETAILED_ROUTE_END_ITERATION`` (64) ends the
-route; ``design_is_routed`` then fails the round if nets are left open, but a route that ends with markers
-writes its database, so the stage's result must go through sign-off's routing and DRC checks.
+Round 3 ended with 6 router violations and wrote its database, and the flow's finishing steps and GDS ran on it.
+On the stage's own extraction afterwards, read for both corners::
+
+   ECO: after setup worst slack -106.15 ps
+   ECO: after setup total negative slack -611.52 ps
+   ECO: after hold worst slack 5.16 ps
+   ECO: after max slew violations 43
+   ECO: after max capacitance violations 2
+
+Hold is met, but setup fell from -19.56 ps to -106.15 ps. We have not read those paths. Part of the gap may come
+from the stage's single extraction model against sign-off's corner extractions, part from the 558 rerouted nets.
+The rounds remove the DRT-1231 stops that ended every earlier trial, so the stage now runs from edit to GDS, but
+its result is not fit for sign-off: 6 routing markers and the setup loss remain, and sign-off was not run on it.
 
 The DRT-1231 stops are not confined to the first pass: the router also loses a pin's access point in its
 optimization passes, where it reroutes neighbours of the changed nets. Each such stop costs the whole

@@ -68,8 +68,8 @@ Each stands in `signoff/pending`, with its figure and cause. Each has missed in 
 - The plan's register spread (46.2 ps against 35 ps) and SRAM offset (20.1 ps at FF against 15 ps).
 
 The ECO stage (`make eco`) now starts its route again after each DRT-1231 stop. On run `close3` its third round
-passed every such stop but was still at 6 router violations after 47 passes when recorded, so the stage has not
-yet given a clean database (`runs/eco.rst`). Run `rel1` closed sign-off without it.
+passed every such stop and ran to a GDS, but with 6 router violations, and setup fell to -106 ps on the stage's
+own extraction, so the stage has not yet given a usable database (`runs/eco.rst`). Run `rel1` closed sign-off without it.
 
 Release 1.0 has not been made: `signoff run --release` waits until nothing is pending.
 
