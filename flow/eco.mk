@@ -6,7 +6,8 @@
 # ECO_LOCK is a command prefix for the session that routes, such as a flock on a shared machine.
 ECO_VARIANT ?= $(FLOW_VARIANT)_eco
 ECO_SPEF_DIR ?= build/signoff/dataout_engine/parasitics
-ECO_THREADS ?= 4
+ECO_THREADS = 4
+ECO_ROUTE_THREADS ?= 12
 ECO_LOCK ?=
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/dataout_engine/$(ECO_VARIANT)
 ECO_LOGS = $(FLOW_WORK)/logs/asap7/dataout_engine/$(ECO_VARIANT)
@@ -21,13 +22,36 @@ ECO_CLOCK_SLEW_MARGIN ?= 4
 # Detailed routes started again after DRT-1231, each with one more net's wires removed
 ECO_ROUTE_ROUNDS ?= 10
 
-ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
-	WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ECO_THREADS) \
-	DONT_USE_CELLS='$(FLOW_DONT_USE_ROUTE)'
+ECO_ORFS_BASE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
+	WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(ECO_VARIANT) DONT_USE_CELLS='$(FLOW_DONT_USE_ROUTE)'
+ECO_ORFS = $(ECO_ORFS_BASE) NUM_CORES=$(ECO_THREADS)
+ECO_ORFS_ROUTE = $(ECO_ORFS_BASE) NUM_CORES=$(ECO_ROUTE_THREADS)
 
-.PHONY: eco eco-route
+.PHONY: eco eco-edit eco-route eco-finish
 
+# A stopped stage starts again from what it saved last: the GDS, the routed database or the edited one,
+# each where it is newer than the database and the parasitics that it came from.
 eco:
+	@if [ $(ECO_RESULTS)/6_final.gds -nt $(ECO_RESULTS)/5_route.odb ] && \
+	    [ $(ECO_RESULTS)/5_route.odb -nt $(ECO_RESULTS)/5_eco_edit.odb ] && \
+	    [ $(ECO_RESULTS)/5_eco_edit.odb -nt $(FLOW_RESULTS)/6_final.odb ] && \
+	    [ $(ECO_RESULTS)/5_eco_edit.odb -nt $(ECO_SPEF_DIR)/SS.spef ]; then \
+	  echo "ECO: $(ECO_VARIANT) is up to date"; \
+	elif [ $(ECO_RESULTS)/5_route.odb -nt $(ECO_RESULTS)/5_eco_edit.odb ] && \
+	    [ $(ECO_RESULTS)/5_eco_edit.odb -nt $(FLOW_RESULTS)/6_final.odb ] && \
+	    [ $(ECO_RESULTS)/5_eco_edit.odb -nt $(ECO_SPEF_DIR)/SS.spef ]; then \
+	  echo "ECO: routed database of $(ECO_VARIANT) kept, finishing"; \
+	  $(MAKE) --no-print-directory eco-finish; \
+	elif [ $(ECO_RESULTS)/5_eco_edit.odb -nt $(FLOW_RESULTS)/6_final.odb ] && \
+	    [ $(ECO_RESULTS)/5_eco_edit.odb -nt $(ECO_SPEF_DIR)/SS.spef ]; then \
+	  round=$$(( $$(cat $(ECO_RESULTS)/eco_pins.txt 2>/dev/null | wc -l) + 1 )); \
+	  echo "ECO: edited database of $(ECO_VARIANT) kept, routing from round $$round"; \
+	  $(MAKE) --no-print-directory eco-route ECO_ROUND=$$round; \
+	else \
+	  $(MAKE) --no-print-directory eco-edit && $(MAKE) --no-print-directory eco-route ECO_ROUND=1; \
+	fi
+
+eco-edit:
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS)
 	cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/scan_chains.txt $(ECO_RESULTS)/
 	rm -f $(ECO_RESULTS)/5_eco_edit.odb $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/eco_pins.txt \
@@ -47,7 +71,6 @@ eco:
 	  > $(ECO_LOGS)/5_4_eco.log 2>&1
 	grep -E '^ECO: ' $(ECO_LOGS)/5_4_eco.log
 	test -f $(ECO_RESULTS)/5_eco_edit.odb || { tail -20 $(ECO_LOGS)/5_4_eco.log; exit 1; }
-	$(MAKE) --no-print-directory eco-route ECO_ROUND=1
 
 # Routes the edited database in rounds from ECO_ROUND, so that a stopped route can go on from the
 # pins already in eco_pins.txt. A round that stops on anything but DRT-1231 ends the stage.
@@ -57,7 +80,7 @@ eco-route:
 	rm -f $(ECO_RESULTS)/5_route.odb
 	round=$(ECO_ROUND); \
 	while :; do \
-	  $(ECO_LOCK) $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl \
+	  $(ECO_LOCK) $(ECO_ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl \
 	    > $(ECO_LOGS)/5_5_eco_route_$$round.log 2>&1; \
 	  grep -E '^ECO: ' $(ECO_LOGS)/5_5_eco_route_$$round.log; \
 	  if [ -f $(ECO_RESULTS)/5_route.odb ]; then break; fi; \
@@ -75,5 +98,8 @@ eco-route:
 	  done; \
 	  round=$$((round + 1)); \
 	done
+	$(MAKE) --no-print-directory eco-finish
+
+eco-finish:
 	$(ECO_ORFS) do-finish
 	$(ECO_ORFS) do-gds

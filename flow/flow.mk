@@ -20,10 +20,17 @@ FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 # 455 um2, and HB1xp67 with 8,246 in 483 um2.
 FLOW_DONT_USE_ROUTE = *x1p*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* HB3xp67* HB4xp67*
 
-ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=8
+# Thread counts are pinned, so that a run repeats. Placement, the tree and global route keep 8, with which
+# every recorded run was made. The detailed router runs alone, so it takes ROUTE_THREADS.
+FLOW_THREADS = 8
+ROUTE_THREADS ?= 12
+
+ORFS_BASE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT)
+ORFS_MAKE = $(ORFS_BASE) NUM_CORES=$(FLOW_THREADS)
 ORFS = $(ORFS_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)' $(FLOW_ARGS)
 ORFS_ROUTE = $(ORFS_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE_ROUTE)' $(FLOW_ARGS)
+ORFS_DETAILED_ROUTE = $(ORFS_BASE) NUM_CORES=$(ROUTE_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE_ROUTE)' $(FLOW_ARGS)
 
 .PHONY: synth cell-report floorplan global-place place cts global-route route finish place-report check-floorplan congestion bank-crossings hold-report picture run ci-flow flow-clean
 
@@ -72,7 +79,7 @@ global-route: cts
 	$(ORFS_ROUTE) grt
 
 route: global-route
-	$(ORFS_ROUTE) route
+	$(ORFS_DETAILED_ROUTE) route
 
 finish: route
 	$(ORFS_ROUTE) finish
