@@ -3,14 +3,12 @@
 # pin's arrival at this corner, with sign-off's parasitics.
 set corner $::env(VIEWS_CORNER)
 set mode $::env(VIEWS_MODE)
-set libraries [dict get {SS SLOW_LIB_FILES FF FAST_LIB_FILES} $corner]
 
 # DESIGN
 read_db $::env(VIEWS_ODB)
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
-foreach library $::env($libraries) {
-  read_liberty $library
-}
+source $::env(FLOW_DIR)/views_libraries.tcl
+set mended [read_corner_libraries $corner $::env(VIEWS_DIR)/work/liberty_sdc_${mode}_$corner]
 
 # The parasitics come first, because the SDC picks its reference register from the clock arrivals.
 read_spef $::env(VIEWS_SPEF)
@@ -18,6 +16,8 @@ set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built 1
 read_sdc $::env(VIEWS_MODE_SDC)
 sta::find_timing_cmd 1
+set registers [check_register_clocks "views_boundary $mode $corner"]
+puts "views_boundary $mode $corner: $registers register clock pins clocked, $mended clock gate arcs mended"
 
 # MODE AS WRITTEN
 set written $::env(VIEWS_DIR)/work/dataout_engine_${mode}_$corner.written.sdc

@@ -1,13 +1,12 @@
-# Timing abstract at one corner, through make views-liberty. Each corner needs a session of its own: with
-# both loaded, write_timing_model gives the fast view the slow clock-to-output.
+# Timing abstract at one corner as write_timing_model gives it, through make views-liberty, before the margins
+# of flow/views_margin.py. Each corner needs a session of its own: with both loaded, write_timing_model gives
+# the fast view the slow clock-to-output.
 set corner $::env(VIEWS_CORNER)
-set libraries [dict get {SS SLOW_LIB_FILES FF FAST_LIB_FILES} $corner]
 
 read_db $::env(VIEWS_ODB)
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
-foreach library $::env($libraries) {
-  read_liberty $library
-}
+source $::env(FLOW_DIR)/views_libraries.tcl
+read_corner_libraries $corner $::env(VIEWS_DIR)/work/liberty_model_$corner
 
 read_spef $::env(VIEWS_SPEF)
 
@@ -22,14 +21,15 @@ close $output
 read_sdc $::env(VIEWS_MODEL_SDC)
 
 # The model keeps the tree's latency in its arcs, and sets the SDC's derates, port delays and loads aside.
-write_timing_model -library_name dataout_engine_$corner -cell_name dataout_engine $::env(VIEWS_LIBERTY)
+# flow/views_margin.py then adds what the derates add to the block's port figures.
+write_timing_model -library_name dataout_engine_$corner -cell_name dataout_engine $::env(VIEWS_LIBERTY_RAW)
 
 # The model lists the supplies as signal inputs. They become pg_pin groups at the corner's voltage.
-set model [open $::env(VIEWS_LIBERTY)]
+set model [open $::env(VIEWS_LIBERTY_RAW)]
 set text [read $model]
 close $model
 if {![regexp {nom_voltage\s*:\s*([\d.]+);} $text -> voltage]} {
-  error "views_liberty: no nom_voltage in [file tail $::env(VIEWS_LIBERTY)]"
+  error "views_liberty: no nom_voltage in [file tail $::env(VIEWS_LIBERTY_RAW)]"
 }
 set supplies {}
 foreach bterm [[ord::get_db_block] getBTerms] {
@@ -43,17 +43,17 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   set pin [format {\n    pin\("%s"\) \{[^\}]*\}} $name]
   set pg_pin [format "\n    pg_pin(\"%s\") \{\n      pg_type : %s;\n      voltage_name : \"%s\";\n    \}" $name $type $name]
   if {![regsub $pin $text $pg_pin text]} {
-    error "views_liberty: no pin $name in [file tail $::env(VIEWS_LIBERTY)]"
+    error "views_liberty: no pin $name in [file tail $::env(VIEWS_LIBERTY_RAW)]"
   }
 }
 regsub {(\n\s*nom_voltage[^\n]*\n)} $text "\\1[join $supplies \n]\n" text
-set model [open $::env(VIEWS_LIBERTY) w]
+set model [open $::env(VIEWS_LIBERTY_RAW) w]
 puts -nonewline $model $text
 close $model
 
 set pins [regexp -all {\n\s*pin\s*\(} $text]
 set arcs [regexp -all {\n\s*timing\s*\(} $text]
 if {!$pins || !$arcs} {
-  error "views_liberty: [file tail $::env(VIEWS_LIBERTY)] holds $pins pins and $arcs arcs"
+  error "views_liberty: [file tail $::env(VIEWS_LIBERTY_RAW)] holds $pins pins and $arcs arcs"
 }
-puts "views_liberty $corner: $pins pins, [llength $supplies] supplies, $arcs timing groups, [file tail $::env(VIEWS_LIBERTY)]"
+puts "views_liberty $corner: $pins pins, [llength $supplies] supplies, $arcs timing groups, [file tail $::env(VIEWS_LIBERTY_RAW)]"
