@@ -32,7 +32,7 @@ ORFS = $(ORFS_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)' $(FLOW_ARGS)
 ORFS_ROUTE = $(ORFS_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE_ROUTE)' $(FLOW_ARGS)
 ORFS_DETAILED_ROUTE = $(ORFS_BASE) NUM_CORES=$(ROUTE_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE_ROUTE)' $(FLOW_ARGS)
 
-.PHONY: synth cell-report floorplan global-place place cts global-route route finish place-report check-floorplan congestion bank-crossings hold-report picture run ci-flow flow-clean
+.PHONY: synth cell-report floorplan global-place place cts global-route route finish place-report check-floorplan congestion bank-crossings hold-report pictures run ci-flow flow-clean
 
 synth:
 	$(ORFS) synth
@@ -102,12 +102,16 @@ hold-report:
 	HOLD_ODB=$(HOLD_ODB) openroad -exit -no_init -no_splash -threads 2 $(CURDIR)/flow/hold_report.tcl \
 	  > $(FLOW_REPORTS)/hold_report.log 2>&1; status=$$?; grep '^hold_report' $(FLOW_REPORTS)/hold_report.log; exit $$status
 
-PICTURE_ODB ?= $(FLOW_RESULTS)/3_place.odb
+PICTURE_ODB ?= $(FLOW_RESULTS)/6_final.odb
 
-picture:
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/placed_boxes.tcl PICTURE_ODB=$(PICTURE_ODB) \
-	  PICTURE_BOXES=$(FLOW_REPORTS)/placed_boxes.txt > /dev/null
-	python3 flow/layout_picture.py $(FLOW_REPORTS)/placed_boxes.txt $(FLOW_REPORTS)/placed.png 900
+# Placement, clock tree and routing pictures of PICTURE_ODB, 1800 pixels wide. The _readme copies are
+# 900 pixels wide, for the README's width of 450, and are the ones kept in runs/.
+pictures:
+	mkdir -p $(FLOW_REPORTS)
+	PICTURE_ODB=$(PICTURE_ODB) PICTURE_DUMP=$(FLOW_REPORTS)/picture_dump.txt \
+	  openroad -exit -no_init -no_splash -threads 4 flow/picture_dump.tcl > $(FLOW_REPORTS)/picture_dump.log
+	python3 flow/picture_draw.py $(FLOW_REPORTS)/picture_dump.txt $(FLOW_REPORTS) --width 1800
+	python3 flow/picture_draw.py $(FLOW_REPORTS)/picture_dump.txt $(FLOW_REPORTS) --width 900 --suffix _readme
 
 # Any OpenROAD script in the flow's environment, as RUN_SCRIPT=...
 run:

@@ -103,7 +103,7 @@ def main():
     for side, mode, corner in PATHS:
         report = os.path.join(folder, "timing", mode, corner, f"{side}.rpt")
         header, shown, tail, cells, slack = excerpt(first_path(report))
-        sections.append((f"Worst {side} path, {mode} at {corner}: slack {slack:.1f} ps, {cells} cells from the "
+        sections.append((f"Worst {side} path, {mode} at {corner}: slack {slack:.1f} ps, {cells} cells from "
                          f"start to end", header + [""] + shown + [""] + tail))
 
     verdict = json.load(open(os.path.join(folder, "report.json")))
