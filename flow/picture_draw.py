@@ -52,7 +52,7 @@ def fail(message):
 # DUMP
 def read_dump(path):
     dump = {"pins": [], "macros": [], "cells": defaultdict(list), "clock": [], "links": [],
-            "layers": {}, "wires": defaultdict(list), "straps": []}
+            "layers": {}, "wires": defaultdict(list)}
     try:
         lines = open(path).read().splitlines()
     except OSError as error:
@@ -79,11 +79,9 @@ def read_dump(path):
         elif kind == "link":
             dump["links"].append((fields[0], fields[3], *(int(fields[index]) / dbu for index in (1, 2, 4, 5))))
         elif kind == "layer":
-            dump["layers"][fields[0]] = int(fields[3]) / dbu
+            dump["layers"][fields[0]] = int(fields[1]) / dbu
         elif kind == "wire":
             dump["wires"][fields[0]].append([int(value) for value in fields[1:]])
-        elif kind == "strap":
-            dump["straps"].append((fields[0], db.DBox(*(int(value) / dbu for value in fields[1:]))))
     if "die" not in dump:
         fail(f"{path} has no die outline")
     if not dump["macros"]:

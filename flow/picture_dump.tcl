@@ -124,11 +124,11 @@ foreach inst [$block getInsts] {
 }
 
 # ROUTING
-# Signal wires go out as centre lines on their layer, read with the wire decoder. Supply wires go
-# out only above M7.
+# Signal wires go out as centre lines on their layer, read with the wire decoder. Supply wires are
+# left out.
 foreach layer [[[ord::get_db] getTech] getLayers] {
   if {[$layer getRoutingLevel] > 0} {
-    puts $out "layer [$layer getName] [$layer getRoutingLevel] [$layer getWidth] [$layer getPitch]"
+    puts $out "layer [$layer getName] [$layer getPitch]"
   }
 }
 
@@ -137,18 +137,8 @@ set path_starts [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_SHORT $odb::d
 set points [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]
 set vias [list $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]
 foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    foreach swire [$net getSWires] {
-      foreach sbox [$swire getWires] {
-        if {![$sbox isVia] && [[$sbox getTechLayer] getRoutingLevel] >= 8} {
-          puts $out "strap [[$sbox getTechLayer] getName] [box_text $sbox]"
-        }
-      }
-    }
-    continue
-  }
   set wire [$net getWire]
-  if {$wire eq "NULL"} {
+  if {[$net getSigType] in {POWER GROUND} || $wire eq "NULL"} {
     continue
   }
   $decoder begin $wire
