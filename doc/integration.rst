@@ -213,6 +213,26 @@ LEF abstracts without their inner layout. These figures rest on them and are est
 Hand-off views
 --------------
 
-The hand-off of a routed run is its GDS, a LEF abstract, a timing abstract in Liberty at the slow and fast
-corners, the final netlist, the extracted parasitics, the SDC of the three modes, and the clock arrival report of
-``scripts/clock_report.tcl``, which lists every SRAM clock pin against the flops that capture its read data.
+The hand-off of a routed run is its GDS, a LEF abstract, a timing model in Liberty at the slow and fast corners,
+the final netlist, the extracted parasitics, the boundary SDC of the three modes at both corners, and the clock
+arrival report of ``scripts/clock_report.tcl``, which lists every SRAM clock pin against the flops that capture
+its read data. ``make views`` writes them, and the README lists the files.
+
+Each corner has two Liberty views of func, a late one, ``dataout_engine_SS.lib``, and an early one,
+``dataout_engine_SS_early.lib`` (and the same at FF). A chip timing run reads the late view for maximum delays and
+the early view for minimum delays, in OpenSTA with ``read_liberty`` and ``read_liberty -min``. Both views hold the
+same setup and hold arcs and differ only in the clock-to-output arcs.
+
+- ``write_timing_model`` writes the model without the SDC's 5% derates, and a derate on the cell would reach only
+  its clock-to-output arcs, never its setup and hold arcs. We therefore time every port of the routed block with
+  the derates and every port of the model without them, and ``flow/views_margin.py`` adds the difference at each
+  port to that port's arcs, with 1 ps more for the digits that the Liberty keeps.
+- Setup and hold times grow by their port's margin in both views. The late view's clock-to-output arc grows to
+  the block's latest output change, and the early view's arc drops below its earliest one. OpenSTA keeps only the
+  last of two timing groups between the same pins, so the two arcs need two views.
+- ``make views-compare`` reads both views back around a wrapper and fails where any port's figure is optimistic
+  against the derated block, read as written and with the 5% derates applied to the block's cell. The margins are
+  constants over each table, taken at the SDC's input drive and output loads. At other slews and loads the
+  derates' share changes a little, which the constant does not follow.
+
+The figures of the release run are in the record of that run.
