@@ -10,8 +10,8 @@ import klayout.lay as lay
 # Sizes are given in pixels of a picture shown 450 pixels wide, as in the README, and scale with
 # the width drawn.
 DISPLAY_WIDTH = 450
-TEXT_SIZES = (7, 6)
-LEGEND_TEXT = 7
+TEXT_SIZES = (8, 7, 6)
+LEGEND_TEXT = 8
 CONDENSE = 0.8
 
 UNIT_COLOURS = {
@@ -38,9 +38,9 @@ CLOCK_STYLES = {
     "sram_buffer": (0xFF7F0E, "SRAM clock buffers", 2.4, 0.45),
 }
 
+# Layer groups, tint, opacity at full track use
 ROUTE_GROUPS = [
-    (("M4", "M5"), (0x3B, 0x6F, 0xD0), "Wiring M4 and M5"),
-    (("M6", "M7"), (0xE0, 0x70, 0x20), "Wiring M6 and M7"),
+    (("M6", "M7"), (0xE0, 0x70, 0x20), 0.6, "Wiring M6 and M7"),
 ]
 
 
@@ -377,18 +377,18 @@ def draw_routed(dump, path, width):
     picture = Picture(dump)
     cell_boxes = numpy.concatenate([boxes for boxes in dump["cells"].values() if len(boxes)])
     step = float(numpy.min(cell_boxes[:, 3] - cell_boxes[:, 1]))
-    cells = numpy.clip(smooth(density(cell_boxes, die, step), 4.0 / step) / 0.8, 0, 1)
-    rgb = numpy.ones(cells.shape + (3,)) * (1.0 - 0.5 * cells)[:, :, None]
+    cells = numpy.clip(smooth(density(cell_boxes, die, step), 1.0 / step) / 0.8, 0, 1)
+    rgb = numpy.ones(cells.shape + (3,)) * (1.0 - 0.45 * cells)[:, :, None]
     macro_box = numpy.zeros(cells.shape, dtype=bool)
     for name, box in dump["macros"]:
         macro_box[int((box.bottom - die.bottom) / step):int(numpy.ceil((box.top - die.bottom) / step)),
                   int((box.left - die.left) / step):int(numpy.ceil((box.right - die.left) / step))] = True
     rgb[macro_box] = 0.93
     entries = []
-    for layers, tint, label in ROUTE_GROUPS:
+    for layers, tint, opacity, label in ROUTE_GROUPS:
         use = sum(track_use(dump["wires"].get(layer, numpy.zeros((0, 4))), dump["layers"].get(layer, step), die, step)
                   for layer in layers) / len(layers)
-        alpha = 0.55 * numpy.clip(smooth(use, 2.0 / step), 0, 1)
+        alpha = opacity * numpy.clip(smooth(use, 1.0 / step) / 0.5, 0, 1)
         colour = numpy.array(tint) / 255.0
         rgb = rgb * (1 - alpha[:, :, None] * (1 - colour))
         swatch = picture.style(int("%02X%02X%02X" % tuple(int(64 + 0.75 * value) for value in tint), 16))
