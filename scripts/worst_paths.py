@@ -2,8 +2,9 @@
 
 Usage: worst_paths.py SIGNOFF_OUT ODB OUT.txt
 
-SIGNOFF_OUT is a sign-off output folder, with timing/MODE/CORNER/setup.rpt and hold.rpt and report.json. The
-database gives the location of each named pin's cell. Every path and pin asked for must be found.
+SIGNOFF_OUT is a sign-off output folder, with timing/MODE/CORNER/setup.rpt and hold.rpt and report.json, whose
+clocks and electrical items name the worst clock slew and signal slew pins. The database gives the location of
+each named pin's cell. Sign-off reports its paths in ns. Every path and pin asked for must be found.
 """
 
 import json
@@ -103,58 +104,31 @@ def main():
     for side, mode, corner in PATHS:
         report = os.path.join(folder, "timing", mode, corner, f"{side}.rpt")
         header, shown, tail, cells, slack = excerpt(first_path(report))
-        sections.append((f"Worst {side} path, {mode} at {corner}: slack {slack:.1f} ps, {cells} cells from "
-                         f"start to end", header + [""] + shown + [""] + tail))
+        sections.append((f"Worst {side} path, {mode} at {corner}: slack {1000 * slack:.1f} ps, {cells} cells from "
+                         f"start to end, times in ns", header + [""] + shown + [""] + tail))
 
     verdict = json.load(open(os.path.join(folder, "report.json")))
-    items = {}
-
-    def walk(node):
-        if isinstance(node, dict):
-            name, text = node.get("name") or node.get("item"), node.get("text") or node.get("detail")
-            if isinstance(name, str) and isinstance(text, str):
-                items[name] = text
-            for value in node.values():
-                walk(value)
-        elif isinstance(node, list):
-            for value in node:
-                walk(value)
-    walk(verdict)
     pins = []
-    for wanted in ("slew/func/TT", "slew/func/SS"):
-        matches = [(name, text) for name, text in items.items() if name.endswith(wanted)]
-        if not matches:
-            fail(f"no item {wanted} in report.json")
-        pins.append(matches[0])
-    worst_slew = None
-    for corner in ("SS", "TT", "FF"):
-        report = os.path.join(folder, "timing", "func", corner, "max_slew.rpt")
-        if not os.path.exists(report):
-            fail(f"no report {report}")
-        for line in open(report):
-            fields = line.split()
-            if len(fields) >= 4 and "/" in fields[0] and re.match(r"-?\d", fields[-2]):
-                value = float(fields[2]) if re.match(r"-?\d", fields[2]) else None
-                if value is not None and (worst_slew is None or value > worst_slew[1]):
-                    worst_slew = (fields[0], value, corner, line.strip())
-    if worst_slew is None:
-        fail("no pin in the max_slew reports")
+    for check, item in (("clocks", "slew/func/TT"), ("electrical", "slew/func/SS"), ("electrical", "slew/func/FF")):
+        texts = [entry["text"] for entry in verdict["checks"].get(check, {}).get("items", []) if entry["name"] == item]
+        if not texts:
+            fail(f"no item {item} of check {check} in report.json")
+        pin = re.search(r"(\S+/\S+?)[;\s]", texts[0] + " ")
+        if not pin:
+            fail(f"no pin in {check} {item}: {texts[0]}")
+        pins.append((f"{check} {item}", texts[0], pin.group(1)))
 
-    names = [re.search(r"(\S+/\S+)", text).group(1).rpartition("/")[0] for _, text in pins]
-    names.append(worst_slew[0].rpartition("/")[0])
+    names = [pin.rpartition("/")[0] for _, _, pin in pins]
     where = locations(odb, names)
     lines = []
     for title, body in sections:
         lines += [title, "-" * len(title)] + body + [""]
-    title = "Worst pins"
+    title = "Worst clock slew and signal slew pins"
     lines += [title, "-" * len(title)]
-    for (name, text), cell in zip(pins, names):
-        lines.append(f"{name}: {text} (cell at x {where[cell][0]:.1f} um, y {where[cell][1]:.1f} um)")
-    cell = names[-1]
-    lines.append(f"worst slew in func, at {worst_slew[2]}: {worst_slew[3]} (cell at x {where[cell][0]:.1f} um, "
-                 f"y {where[cell][1]:.1f} um)")
+    for (item, text, _), cell in zip(pins, names):
+        lines.append(f"{item}: {text}; cell at x {where[cell][0]:.1f} um, y {where[cell][1]:.1f} um")
     open(out, "w").write("\n".join(lines) + "\n")
-    print(f"worst_paths: {len(sections)} paths and {len(pins) + 1} pins into {out}")
+    print(f"worst_paths: {len(sections)} paths and {len(pins)} pins into {out}")
 
 
 if __name__ == "__main__":
