@@ -34,7 +34,7 @@ CLOCK_STYLES = {
     "balance": (0x17A2B8, "Leaf balance buffers", 1.4, 0.3),
     "gate": (0x2CA02C, "Clock gates and copies", 1.0, 0.0),
     "gate_copy": (0x2CA02C, None, 1.0, 0.0),
-    "split": (0xE0179A, "ECO split copies", 2.4, 0.0),
+    "split": (0xE0179A, "ECO split copies", 3.6, 0.0),
     "sram_buffer": (0xFF7F0E, "SRAM clock buffers", 2.4, 0.45),
 }
 
