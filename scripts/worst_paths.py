@@ -120,7 +120,7 @@ def main():
 
     names = [pin.rpartition("/")[0] for _, _, pin in pins]
     where = locations(odb, names)
-    lines = []
+    lines = [f"Cut by scripts/worst_paths.py from the sign-off reports in {folder} and the cells of {odb}.", ""]
     for title, body in sections:
         lines += [title, "-" * len(title)] + body + [""]
     title = "Worst clock slew and signal slew pins"
