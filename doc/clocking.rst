@@ -23,7 +23,7 @@ Offset of any SRAM clock pin from the flops' mean    20 ps       Plan
 
 The plan first split the skew as 35 ps of register spread and 15 ps of SRAM offset. The built tree
 holds its flops closer than that and its SRAM pins a little farther: 24.8 ps of spread and 17.7 ps of
-offset at SS in run ``rel2``. We split the same 50 ps again as 30 ps and 20 ps. Two flops then lie at
+offset at SS in run ``rel4`` before its ECO. We split the same 50 ps again as 30 ps and 20 ps. Two flops then lie at
 most 60 ps apart, and a flop and an SRAM clock pin at most 50 ps, so the skew stays under 60 ps
 against the specification's 80 ps, where the first split allowed 70 ps. The SRAM pins remain early
 at FF (13.7 ps), which is the side on which the delay cells at the SRAM inputs close hold.
@@ -43,17 +43,15 @@ Before the tree
   placed at the centre of its flops. Copies share the enable and test enable of their original, so
   the function is unchanged. All gates become SLVT ``ICGx4``. Left as synthesized, a gate drives up
   to 400 flops spread over 100 um, and the tree builder gave it a subtree of five levels and padded
-  every ungated branch to match, for 541 ps of insertion delay.
+  every ungated branch to match, far over the insertion delay limit (``runs/tree_trials.rst``).
 - The trunk is a chain of SLVT ``BUFx16f`` buffers from the clock pin to the core centre: one at the
   pin and one every 120 um after it, on the straight line to the centre. Every sink moves to the last
   trunk net, ``clock_root``. The trunk nets get twice the usual spacing, and the trunk
   is ``dont_touch``, so that repair leaves it as placed.
-- Copies of up to 24 flops within 30 um took 50 ps in the gate on the latest path of run ``close2``.
-  With 16 flops within 20 um, and trunk nets of twice the width, run ``close3`` had 345.4 ps of
-  insertion delay at the tree stage against 365.0 ps, on the placement's estimate. The wide trunk left
-  18 M5 rect-only markers after detailed routing, and is not kept. Copies of 16 flops within 30 um
-  number 1,109 against 1,609 within 20 um, which saves 153 um2 of ``ICGx4`` and one level of the gate
-  tree.
+- Copies of up to 24 flops within 30 um made the gate the slowest stage on the latest path, and
+  copies within 20 um cost a third more gates and one more level of the gate tree than copies within
+  30 um. We keep 16 flops within 30 um. Trunk nets of twice the width left rect-only markers on M5
+  after detailed routing and are not kept. The trials are recorded in ``runs/tree_trials.rst``.
 - The design's fanout limit is set to 8 for the tree builder, which splits its H-tree until no branch
   has more sinks than that limit, and without one allows 15.
 
@@ -75,8 +73,8 @@ After the tree
 - A flop behind a clock gate sees the gate's delay, about 35 ps at SS, which a flop on the register
   tree does not. Each leaf net of the register tree whose flops arrive more than 10 ps before the gated
   flops' mean therefore gets SLVT ``BUFx6f`` buffers between it and its flops, each driving at most 16
-  flops within 20 um. In run ``close1`` one such buffer drove all 12 flops of its leaf, 40 um apart, and
-  broke the clock slew limit at TT.
+  flops within 20 um. A single buffer for a whole leaf, with its flops 40 um apart, broke the clock
+  slew limit at TT in an earlier run.
 - Each SRAM clock pin gets an SLVT ``BUFx12f`` of its own, placed beside the pin. The pin's 25 fF
   stays off the tree, so the flops on the net that takes the buffer keep their arrival.
 - The buffer joins a net of the register tree that is reached from the trunk without a clock gate.
@@ -95,17 +93,16 @@ After the tree
   again, as after the floorplan, so that shift paths get hold repair.
 - Setup and hold are repaired at both corners, with margins of 25 ps for setup and 14 ps for hold and
   the HB delay cells allowed, and the design is legalized again. The margins cover what sign-off's
-  extraction took from the flow's estimate after global-route repair: setup 26.3 ps in the flow
-  against 6.9 ps at sign-off (SS) in run ``close1``, and hold 10.0 ps against -1.1 ps (FF) in run
-  ``close3``. Each keeps about 3 ps over that difference.
+  extraction took from the flow's estimate after global-route repair in the runs of
+  ``runs/close1.rst`` and ``runs/close3.rst``, with about 3 ps to spare.
 
 Routing
 ~~~~~~~
 
 The tree's nets are routed on M6 and M7 (``MIN_CLK_ROUTING_LAYER``). The flow stores the layer range in
 the database at the floorplan, so the setting must be in place from that stage on. On M5 to M7, the
-range of earlier runs, the vertical runs lay on M5 at 19 ohm/um, and extraction read the trunk and leaf stages 20 to 30% slower than the M6 and M7
-estimate (run ``close3``).
+range of earlier runs, the vertical runs lay on M5 at 19 ohm/um, and extraction read the trunk and leaf stages
+well slower than the M6 and M7 estimate (``runs/close3.rst``).
 
 Settings
 ~~~~~~~~
@@ -127,8 +124,8 @@ Setting                           Value
 Results
 ~~~~~~~
 
-Variant ``base_eco`` of run ``rel2``, the routed tree of commit ec7badd after the ECO, on sign-off's extracted
-parasitics, late arrivals with the SDC's derates:
+Variant ``base_eco`` of release run ``rel4``, the routed tree after the ECO, on sign-off's extracted parasitics,
+late arrivals with the SDC's derates:
 
 ================================  ==============  ==============  ==============
 Figure                            SS              FF              Limit
@@ -142,19 +139,18 @@ Clock slew at the flops, TT       55.9 ps                         60 ps
 
 Sign-off passed the port skew (17.2 ps at SS) and gives a skew of 42.1 ps by its own measure. Before the ECO its
 clock slew at TT was 72.1 ps behind three gates with 16 flops over up to 30 um. Their leaf nets route on M2 to M4
-as signals, and about 80 um of such wire sets the far flops' slew, so enlarging the gates did not serve: the
-largest read 76.0 ps once its leaf net was routed again. The ECO now splits each gate whose flops see more than
-56 ps at TT into two ``ICGx2`` over half the flops each, which brought the worst to 55.9 ps behind a gate that
-was not split (``runs/eco.rst``, ``runs/rel2.rst``).
+as signals, and about 80 um of such wire sets the far flops' slew, so enlarging the gates did not serve
+(``runs/rel2.rst``). The ECO now splits each gate whose
+flops see more than 56 ps at TT into two ``ICGx2`` over half the flops each, which brought the worst to 55.9 ps
+behind a gate that was not split (``runs/eco.rst``, ``runs/rel4.rst``).
 
 The SRAM clock pins are early rather than late. Their buffers sit beside the pins, while the flops' leaf nets
 route on M2 to M4 as signals and came out slower than the placement estimate by which the buffers' tree nets
 were chosen. The SRAM pins arrive up to 18.6 ps before the flops' mean of 311.1 ps.
 
-In run ``rel1``, with the tree's nets on M5 to M7, the M6 and M7 wire values read low against extraction: on one
-staging read register of run ``close3`` the trunk took 105.9 ps on the placement's estimate and 138.2 ps
-extracted. The trials of ``runs/tree_trials.rst`` judge the tree at global route instead, whose estimate read
-8.4 ps above extraction with ``rel1``'s settings.
+With the tree's nets on M5 to M7, as in earlier runs, the M6 and M7 wire values read low against extraction.
+The trials of ``runs/tree_trials.rst`` therefore judge the tree at global route, whose estimate lies closer to
+extraction.
 
 Measurement
 -----------

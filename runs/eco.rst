@@ -185,8 +185,11 @@ The new leaf nets have no parasitics in the edit session, which times them with 
 flops' clock reads early there, and some of the hold buffers may not be needed. We did not check which. They
 cost 0.58 um2, and the edit left 0.04 um2 under the 54% utilization.
 
-One round of detailed routing took 52 min on 4 threads at a peak of 32.6 GB. Its first optimization pass ended at
-2,531 violations and the last at 0, with no ``DRT-1231`` stop. Sign-off on the result is in
+One round of detailed routing took 52 min on 4 threads at a peak of 32.6 GB in ``rel2``. Its first optimization
+pass ended at 2,531 violations and the last at 0, with no ``DRT-1231`` stop. That machine was not always so
+quick: a repeat from a clean clone of 72f31ff took 52 min for the first pass alone on 4 threads. The route now
+takes ``ECO_ROUTE_THREADS`` (12). In release run ``rel4`` pin access took 7 min and the detailed route 39 min,
+of which the first pass took 18 min (2,122 violations) and the second 16 min, at a peak of 33.6 GB. Sign-off on the result is in
 ``runs/rel2.rst``: the clock slew at TT is 55.9 ps, with no flop over 60 ps.
 
 Time and memory

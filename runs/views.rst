@@ -176,3 +176,45 @@ Without the derates, setup and hold agree to 0.0 ps and the latest output change
 setup and hold times are 12 to 34 ps short of the derated block's, and its earliest output change 10 to 24 ps
 late, the same two optimistic differences as in ``close1``. The boundary SDCs give the mode SDCs' port slacks to
 0.0 ps in func at both corners.
+
+Views of release run rel4
+-------------------------
+
+``make signoff`` built the views of variant ``base_eco`` of release run ``rel4`` into ``build/views/base_eco`` of
+its clone, with sign-off's parasitics of that variant, and ``make views-compare`` then ran once a corner. Two
+changes since ``rel1`` stand behind the figures below.
+
+Shift sessions clock every register
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The shift sessions of ``rel1`` measured their mean arrival over about 1,630 registers, because the kit's clock
+gate disables its default arc by a condition on its falling arc, and with ``scan_en`` held high OpenSTA then
+passes no rising edge through the gate. Sign-off reads a copy of the library without that condition.
+``flow/views_libraries.tcl`` now makes the same copy for each view session, in the session's own folder, and
+the boundary session stops where any register clock pin has no arrival. With the kit's library, on the clock
+tree database of a clone of commit 72f31ff with estimated parasitics, shift stopped at ``13573 of 15220 register
+clock pins have no clock arrival``. In
+``rel4`` every session clocked all 15,220 register clock pins, and each mode took the same reference register
+as sign-off's own constraints at each corner: ``r2t_scheduler/entry[12].length[11]`` at SS and
+``placement/entry[1893]`` at FF.
+
+Model margins
+~~~~~~~~~~~~~
+
+``write_timing_model`` leaves the derates out of the model, and keeps one clock-to-output arc per output. The
+view script now times every port of the derated block and of the model as written, and
+``flow/views_margin.py`` adds each port's difference to its arcs, with 1 ps more (``doc/integration.rst``).
+Largest margin of any port, in ps:
+
+=========================  =========  =========
+Figure                     SS         FF
+=========================  =========  =========
+Setup time                 32.3       19.8
+Hold time                  26.2       17.0
+Latest output change       25.6       16.2
+Earliest output change     44.5       29.0
+=========================  =========  =========
+
+Each table of a port's arcs moves by its margin, 681 setup and 681 hold arcs and 507 clock-to-output arcs at each
+corner.
+
