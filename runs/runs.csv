@@ -33,3 +33,5 @@ rel2_eco,7191b0f,ECO on rel2's routed database and full sign-off,20.4,0.0,4.9,0,
 rel2_eco2,cc4dea7,ECO on rel2's routed database and full sign-off (a1d56a1),20.4,0.0,5.9,0,0 markers (114 of 570 windows),10993.5,66390,4 clock gates split each into two ICGx2; 8 hold and 2 slew buffers; 435 nets routed again in one round; SIGNOFF PASS; clock slew at TT 55.9 ps; clock 335.1 ps and 46.5 ps at SS extracted; SRAM offset 18.6 ps against the split budget of 20 ps; utilization 53.99993%
 rel2_release,a1d56a1,signoff run --release on rel2_eco2's database,20.4,0.0,5.9,0,0 markers (114 of 570 windows),10993.5,66390,SIGNOFF PASS with 29 checks; record check matched the 20 figures of runs/signoff.csv
 rel3,3cb5ac7,GDS and full sign-off from a clean clone (fa8e50a at sign-off),20.5,0.0,6.0,0,0 markers (114 of 570 windows),10991.8,66376,repeat of rel2: same figures and the same clock slew miss (72.084 ps at TT) on base; same ECO edit; stopped in the ECO route
+rel4,9151348,GDS and full sign-off from a clean clone (release run),20.5,0.0,6.0,0,0 markers (114 of 570 windows),10991.8,66376,detailed route on 12 threads; same figures as rel2 and rel3 to the last digit; clock slew miss 72.084 ps at TT on 15 flops; 5 h 27 min from synthesis to the last view
+rel4_eco,9151348,ECO on rel4's routed database and full sign-off (checks and views at 7de9a37),20.4,0.0,5.9,0,0 markers (114 of 570 windows),10993.5,66390,same edit as rel2 (4 gates split; 435 nets routed again in one 46-min round on 12 threads); SIGNOFF PASS with 28 checks; make checks PASS; views-compare PASS with no optimistic port figure

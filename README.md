@@ -7,24 +7,47 @@ recovery R2Ts and reissued R2Ts to the transmit PDU builder. It is one flat bloc
 about 50,000 standard cells and 16 SRAM macros, full scan and clock gating, and its clock enters at the
 north-east corner.
 
-**Status: SIGNOFF PASS.** Run `rel2`, one `make signoff` from a clean clone of commit ec7badd, failed sign-off
-only on the clock slew at TT behind three clock gates. The ECO stage on its routed database split each such gate
-over two smaller ones (variant `base_eco`, scripts of commit cc4dea7), and sign-off on that variant at commit
-a1d56a1 gave SIGNOFF PASS in func, shift and capture at SS, TT and FF, with nothing pending. The project's own
-checks pass on it (`runs/rel2.rst`). The RTL is frozen at commit 3fb0748, with one change since, in the command
-FIFO, for the setup path of run `close3`.
+**Status: SIGNOFF PASS, release 1.0.** Build release 1.0 from commit 7de9a37. Its release run `rel4`, one
+`make signoff` from a clean clone, gave SIGNOFF PASS on variant `base_eco` in func, shift and capture at SS, TT
+and FF with nothing pending, and `signoff run --release` passed on the same database. The RTL is frozen at
+commit 3fb0748, with one change since, in the command FIFO, for the setup path of run `close3`.
 
-<img src="runs/routed.png" width="450" alt="routed layout">
+<img src="runs/placed.png" width="450" alt="placement by unit">
 
-Routed layout of variant `base_eco` of run `rel2` after the clock gate split, drawn from its GDS by
-`flow/route_picture.py`, M4 to M7 and the
-M9 straps: context banks along the south edge with M6 (red) running over them, staging in the south-east, hash
-ways in the north-west, the event queue in the north centre.
+Placement of release run `rel4` by unit, with the 16 SRAM macros outlined and named, drawn from its final
+database by `make pictures`. The context banks lie along the south edge, staging in the south-east corner, the
+hash ways in the north-west and the event queue in the north centre. `runs/clock_tree.png` shows the clock tree
+and `runs/routed.png` the routing over the same floorplan.
+
+## Release 1.0
+
+| Item | Value |
+|---|---|
+| Release commit | 7de9a37; later commits change only records and documents |
+| Release run | `rel4`: `make signoff` in a fresh clone of 9151348 with `build/` empty, brought forward to 7de9a37 before the checks and views ran; the commits in between change only view, picture and worst-path scripts and documents, which no earlier stage reads (`runs/rel4.rst`) |
+| Variant signed off | `base_eco`, the routed `base` after the ECO stage split four clock gates |
+| Sign-off | SIGNOFF PASS, 28 checks passed, nothing pending |
+| Release bars | `make release`: SIGNOFF PASS, 29 checks passed, its record check matching all 20 figures of `runs/signoff.csv` |
+| Own checks | `make checks`: PASS |
+| Views | `make views` and `make views-compare`: PASS; no port figure of the Liberty views is optimistic against the derated block, and each boundary SDC gives its mode's port slacks |
+
+To build the release, clone the release commit and run `make signoff`, then `make release` and
+`make views-compare`. On this machine's 15 cores the run took 5 h 27 min from synthesis to the last view, stage by
+stage in `runs/rel4.rst`. A stopped `make signoff` starts again from the last result that it saved.
+
+The margins are thin in three places:
+
+- Utilization is 53.99993% of the core against a limit of 54%, 0.04 um2 under it. The outline was sized for
+  54% at RTL freeze and the ECO stage's cells fill what was left, so a further ECO needs area back first.
+- The clock slew at TT is 55.9 ps against 60 ps, 4.1 ps under, behind a gate copy that the ECO stage did not
+  split. Leaf nets below the gates route on M2 to M4 as signal wire, and their wire sets the slew.
+- The main flow's tree leaves 15 flops over the clock slew limit at TT (72.1 ps), behind gate copies whose leaf
+  nets run up to 30 um. Only the ECO stage, which splits those gates, brings the block to SIGNOFF PASS, so a
+  build that stops after the flow's own GDS is not signed off.
 
 ## Targets and results
 
-Every figure is from variant `base_eco` of run `rel2`, sign-off's figures at commit a1d56a1 and the own checks'
-at commit 3cb5ac7.
+Every figure is from variant `base_eco` of release run `rel4`, sign-off's and the own checks'.
 
 | Item | Target | Measured | Source |
 |---|---|---|---|
@@ -52,23 +75,19 @@ at commit 3cb5ac7.
 | Coverage, mutants | 90% lines and branches; mutant limits | 100% and 100%; passed | sign-off |
 | Power | | 121.6 mW in the workload at TT, 98.8 mW of it the SRAMs' assumed power | sign-off |
 
-`runs/signoff.csv` holds sign-off's recorded figures of `base_eco`. `runs/tree_trials.rst` gives the clock tree
-trials behind this run.
+`runs/signoff.csv` holds sign-off's recorded figures of `base_eco` in `rel4`. `runs/rel4_paths.txt` gives its
+worst setup and hold paths and its worst clock slew and slew pins, cut from sign-off's reports by
+`scripts/worst_paths.py`. `runs/tree_trials.rst` gives the clock tree trials behind the tree.
 
 ## Open items
 
-`signoff/pending` is empty. What remains thin or unchecked (`runs/rel2.rst`):
+`signoff/pending` is empty. What remains unchecked (`runs/rel4.rst`):
 
-- Utilization is 0.04 um2 under 54%, and the clock slew at TT 4.1 ps under its limit, so a further ECO needs
-  area back first.
-- The plan's clock budget was split again from the built tree, as register spread 30 ps and SRAM offset 20 ps in
-  place of 35 ps and 15 ps, within the specification's 80 ps of skew (`doc/clocking.rst`).
 - The DRC deck ran on 114 of the die's 570 windows. The SRAM views are typical only, so their timing, power and
   clock loads are estimates.
-
-`make signoff` runs the ECO stage where sign-off fails (`runs/eco.rst`). The release run,
-`signoff run signoff/dataout_engine.toml --release -D variant=base_eco`, gave SIGNOFF PASS on the same database at
-commit a1d56a1, with its record check matching all 20 figures of `runs/signoff.csv`.
+- The ECO stage adds hold buffers from an edit session that times the new leaf nets without wire, and we did not
+  check which of them sign-off needs.
+- The Liberty views' margins are constants over each table, taken at the SDC's drive and loads.
 
 ## Documents
 
@@ -98,26 +117,24 @@ rumur (Debian package) for `make model`.
 | `make bank-crossings`, `make hold-report` | Nets that cross the context bank row at global route; hold buffers by what they feed |
 | `make views` | The hand-off views of a routed `FLOW_VARIANT` (below) |
 | `make eco`, `make eco-route` | The ECO stage on a routed `FLOW_VARIANT`, and its route rounds alone (`runs/eco.rst`) |
-| `make signoff` | The flow from a clean checkout to GDS, then `signoff --record`. Where sign-off fails, `make eco` on its parasitics into `base_eco` and sign-off again on that. Then `make checks` and `make views` on the variant signed off last; fails if any fails. Hours on 15 cores, not in CI |
+| `make signoff` | The flow from a clean checkout to GDS, then `signoff --record`. Where sign-off fails, `make eco` on its parasitics into `base_eco` and sign-off again on that. Then `make checks` and `make views` on the variant signed off last; fails if any fails. Starts again from the last saved stage, and writes each stage's time to `build/stage_times.txt`. Hours on 15 cores, not in CI |
+| `make release` | `signoff run --release` on the variant that `make signoff` judged last |
+| `make pictures` | Placement, clock tree and routing pictures of a routed `FLOW_VARIANT` |
 
 `build/` may be a link to a folder outside the checkout; every result is rebuilt from the committed files.
 
 ## Hand-off views
 
-`make views FLOW_VARIANT=<run>` builds the views of a routed run into `build/views/<run>/` in about 6 minutes on
-4 threads (`VIEWS_THREADS`). The timing views and the SPEF take sign-off's extracted parasitics from
-`build/signoff/dataout_engine/parasitics`, or from the folder that `VIEWS_PARASITICS` names. None is committed.
+`make views FLOW_VARIANT=<run>` builds the views of a routed run into `build/views/<run>/`. The timing views and
+the SPEF take sign-off's extracted parasitics from `build/signoff/dataout_engine/parasitics`, or from the folder
+that `VIEWS_PARASITICS` names. None is committed. `doc/integration.rst` says how the chip team reads them.
 
 | View | Command | File in `build/views/<run>/` |
 |---|---|---|
 | GDS | `make views-gds` | `dataout_engine.gds` |
 | LEF abstract | `make views-lef` | `dataout_engine.lef` |
-| Liberty timing abstract, func, SS and FF | `make views-liberty` | `dataout_engine_SS.lib`, `dataout_engine_FF.lib` |
+| Liberty timing model, func, SS and FF, late and early | `make views-liberty` | `dataout_engine_SS.lib`, `dataout_engine_SS_early.lib`, and the same at FF |
 | Extracted parasitics, SS and FF | `make views-spef` | `dataout_engine_SS.spef`, `dataout_engine_FF.spef` |
 | Netlist, and netlist with supplies | `make views-netlist` | `dataout_engine.v`, `dataout_engine.pg.v` |
 | Boundary SDC, func, shift and capture at SS and FF | `make views-sdc` | `dataout_engine_<mode>_<corner>.sdc` |
-| LEF and Liberty read back and timed against the block | `make views-compare` | `logs/compare_<corner>_abstract.log` |
-
-`make signoff` builds them for its run. The views of run `rel1` were built that way and compared with the block
-(`runs/views.rst`). The Liberty abstract leaves out the SDC's derates and the early clock-to-output, so it is 10
-to 34 ps optimistic at the ports in that run; integration should time hold on the netlist with the SPEF.
+| Boundary SDCs against their modes, and the Liberty views against the block at every port | `make views-compare` | `logs/compare_<corner>_*.log` |
