@@ -4,8 +4,10 @@ Release run rel4
 Run ``rel4`` is the release run of release 1.0. It is ``make signoff`` in a fresh clone of commit 9151348, with
 ``build/`` empty at the start, on the machine's 15 cores. The flow ran placement, the tree and global route on 8
 threads, both detailed routes on 12 (``ROUTE_THREADS``, ``ECO_ROUTE_THREADS``) and sign-off with ``-j 12``.
-During the ECO stage's route we brought the clone forward to commit 5527d0f. The commits in between change the
-view, picture and worst-path scripts and documents only, which no stage before ``make checks`` reads.
+We brought the clone forward twice while it ran, to commit 5527d0f during the ECO stage's route and to the
+release commit 7de9a37 before the checks began. The commits in between change the view, picture and worst-path
+scripts and documents only, which no stage before ``make checks`` reads, so the checks, views and pictures are
+those of the release commit.
 
 Stage times
 -----------
@@ -26,7 +28,7 @@ Sign-off of ``base``                        35 min 4 s
 ==========================================  ==========
 
 The detailed route took longer on 12 threads than ``rel2``'s 60 min on 8, and gave the same result to the last
-digit (below), so the thread count does not change the route. The router reported 1 h 24 min and a peak of
+digit of sign-off's figures (below), so the thread count did not change the route here. The router reported 1 h 24 min and a peak of
 34.5 GB.
 
 The base flow
