@@ -20,7 +20,7 @@ endif
 .PHONY: help bench ci ci-signoff ci-early signoff release
 
 help:
-	@echo "targets: synth floorplan place cts global-route route finish checks views model bench ci ci-flow signoff"
+	@echo "targets: synth floorplan place cts global-route route finish clock-screen eco signoff release checks views views-compare pictures model bench ci ci-flow"
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only design,bench --out build/signoff/bench
@@ -37,17 +37,20 @@ ci-early:
 	  --out build/signoff/early -j 8
 
 # FULL SIGN-OFF
-# Builds the design to GDS and runs the sign-off command on it. Where sign-off fails, the ECO stage
-# repairs the routed database on sign-off's extracted parasitics into the variant $(ECO_VARIANT), and
-# sign-off runs again on that. The project's own checks and the hand-off views then run on the variant
-# that was signed off last, with its extracted parasitics. Each runs even when another fails, and the
-# target fails if any does. It takes hours, so CI does not run it.
+# Builds the design to GDS and runs the sign-off command on it. The clock screen first reads the TT
+# clock slew from the flow's own extraction. Where it finds a register clock pin over the limit, the
+# ECO stage repairs the routed database on that extraction into the variant $(ECO_VARIANT), and only
+# that variant is signed off. Otherwise the flow's variant is signed off, and where that fails the ECO
+# stage repairs it on sign-off's parasitics and sign-off runs again on the repaired variant. The
+# project's own checks and the hand-off views then run on the variant that was signed off last, with
+# its extracted parasitics. Each runs even when another fails, and the target fails if any does. It
+# takes hours, so CI does not run it.
 #
 # Each stage runs alone, so it gets the cores that it can use: sign-off and both detailed routes
 # SIGNOFF_THREADS and ROUTE_THREADS, the rest of the flow 8. A stopped run starts again from the last
-# result that it saved: the flow's stages by their files, sign-off where its log is older than the GDS
-# that it judged, and the ECO stage from its edited or routed database. build/stage_times.txt gets one line
-# for each stage that ran, with its start and end.
+# result that it saved: the flow's stages by their files, the clock screen and sign-off where their logs
+# are newer than what they read, and the ECO stage from its edited or routed database.
+# build/stage_times.txt gets one line for each stage that ran, with its start and end.
 SIGNOFF_OUT = build/signoff/dataout_engine
 SIGNOFF_ECO_OUT = build/signoff/dataout_engine_eco
 SIGNOFF_THREADS ?= 12
@@ -82,9 +85,16 @@ signoff:
 	$(call timed_stage,cts,cts) || exit 1; \
 	$(call timed_stage,global_route,global-route) || exit 1; \
 	$(call timed_stage,route,route) || exit 1; \
-	$(call timed_stage,finish,finish) || exit 1
+	$(call timed_stage,finish,finish) || exit 1; \
+	$(call timed_stage,clock_screen,clock-screen) || exit 1
 	@status=0; variant=$(FLOW_VARIANT); out=$(SIGNOFF_OUT); \
-	if ! { $(call signoff_variant,$(FLOW_VARIANT),$(SIGNOFF_OUT)); }; then \
+	over=$$(sed -n 's/^ECO: \([0-9]*\) clock drivers over .*/\1/p' $(CLOCK_SCREEN_LOG)); \
+	if [ "$$over" -gt 0 ]; then \
+	  echo "signoff: $(FLOW_VARIANT) has $$over clock drivers over $(ECO_CLOCK_SLEW) ps at TT, ECO stage into $(ECO_VARIANT)"; \
+	  $(call timed_stage,eco,eco ECO_SPEF_DIR=$(FLOW_PARASITICS)) || exit 1; \
+	  variant=$(ECO_VARIANT); out=$(SIGNOFF_ECO_OUT); \
+	  $(call signoff_variant,$(ECO_VARIANT),$(SIGNOFF_ECO_OUT)) || status=1; \
+	elif ! { $(call signoff_variant,$(FLOW_VARIANT),$(SIGNOFF_OUT)); }; then \
 	  echo "signoff: $(FLOW_VARIANT) failed, ECO stage into $(ECO_VARIANT)"; \
 	  $(call timed_stage,eco,eco ECO_SPEF_DIR=$(SIGNOFF_OUT)/parasitics) || exit 1; \
 	  variant=$(ECO_VARIANT); out=$(SIGNOFF_ECO_OUT); \

@@ -1,13 +1,13 @@
 # ECO ON THE ROUTED DATABASE
-# Repairs the final database of FLOW_VARIANT on sign-off's extracted parasitics and routes the
-# change, into the variant ECO_VARIANT, then runs the flow's own fill, final report and GDS steps
-# there. Sign-off reads the result with variant=$(ECO_VARIANT).
+# Repairs the final database of FLOW_VARIANT on extracted parasitics, the flow's own or sign-off's, and
+# routes the change, into the variant ECO_VARIANT. Then it runs the flow's own fill, final report and GDS
+# steps there. Sign-off reads the result with variant=$(ECO_VARIANT).
 #   make eco FLOW_VARIANT=base ECO_SPEF_DIR=build/signoff/dataout_engine/parasitics
 # ECO_LOCK is a command prefix for the session that routes, such as a flock on a shared machine.
 ECO_VARIANT ?= $(FLOW_VARIANT)_eco
 ECO_SPEF_DIR ?= build/signoff/dataout_engine/parasitics
 ECO_THREADS = 4
-ECO_ROUTE_THREADS ?= 12
+ECO_ROUTE_THREADS ?= $(ROUTE_THREADS)
 ECO_LOCK ?=
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/dataout_engine/$(ECO_VARIANT)
 ECO_LOGS = $(FLOW_WORK)/logs/asap7/dataout_engine/$(ECO_VARIANT)
@@ -27,7 +27,34 @@ ECO_ORFS_BASE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CON
 ECO_ORFS = $(ECO_ORFS_BASE) NUM_CORES=$(ECO_THREADS)
 ECO_ORFS_ROUTE = $(ECO_ORFS_BASE) NUM_CORES=$(ECO_ROUTE_THREADS)
 
-.PHONY: eco eco-edit eco-route eco-finish
+.PHONY: eco eco-edit eco-route eco-finish clock-screen flow-parasitics
+
+# CLOCK SLEW SCREEN
+# The flow's final report extracts with sign-off's rules and via resistances. In run rel4 its SPEF
+# differed from each of sign-off's three only in the date and the hierarchy divider, so the TT clock
+# slew can be read from it before sign-off. make signoff then sends a variant that misses the limit
+# straight to the ECO stage, which takes the same SPEF for every corner, and signs off once.
+FLOW_PARASITICS = $(FLOW_RESULTS)/parasitics
+CLOCK_SCREEN_LOG = $(FLOW_WORK)/logs/asap7/dataout_engine/$(FLOW_VARIANT)/6_clock_screen.log
+
+flow-parasitics:
+	mkdir -p $(FLOW_PARASITICS)
+	for corner in SS TT FF; do ln -sfn ../6_final.spef $(FLOW_PARASITICS)/$$corner.spef || exit 1; done
+
+# Prints the count of clock drivers over ECO_CLOCK_SLEW at TT, from the log where it is newer than the
+# final database. A log without that line fails.
+clock-screen: flow-parasitics
+	@if [ $(CLOCK_SCREEN_LOG) -nt $(FLOW_RESULTS)/6_final.odb ] && grep -q '^ECO: [0-9]* clock drivers over' $(CLOCK_SCREEN_LOG); then \
+	  echo "clock screen: $(FLOW_VARIANT) read before"; \
+	else \
+	  $(ORFS_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco_clock_slew.tcl RUN_LOG_NAME_STEM=6_clock_screen \
+	    ECO_ODB=$(FLOW_RESULTS)/6_final.odb ECO_SDC=$(FLOW_RESULTS)/6_final.sdc \
+	    ECO_SPEF_TYPICAL=$(FLOW_PARASITICS)/TT.spef \
+	    ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_CLOCK_SLEW_MARGIN=$(ECO_CLOCK_SLEW_MARGIN) > /dev/null; \
+	fi; \
+	grep -E '^ECO: ' $(CLOCK_SCREEN_LOG) | sed 's/^ECO: /clock screen: /'; \
+	grep -q '^ECO: [0-9]* clock drivers over' $(CLOCK_SCREEN_LOG) \
+	  || { tail -20 $(CLOCK_SCREEN_LOG); echo "clock screen: no count in $(CLOCK_SCREEN_LOG)"; exit 1; }
 
 # A stopped stage starts again from what it saved last: the GDS, the routed database or the edited one,
 # each where it is newer than the database and the parasitics that it came from.

@@ -21,9 +21,11 @@ FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 FLOW_DONT_USE_ROUTE = *x1p*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* HB3xp67* HB4xp67*
 
 # Thread counts are pinned, so that a run repeats. Placement, the tree and global route keep 8, with which
-# every recorded run was made. The detailed router runs alone, so it takes ROUTE_THREADS.
+# every recorded run was made. The detailed router runs alone, on ROUTE_THREADS. On 12 threads in run rel4
+# it took 92 min and 14 h 37 min of CPU time, against 60 min on 8 in run rel2 for the same wires, so more
+# threads than 8 only contend for the machine.
 FLOW_THREADS = 8
-ROUTE_THREADS ?= 12
+ROUTE_THREADS ?= 8
 
 ORFS_BASE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT)
