@@ -182,15 +182,58 @@ Nets routed again               435, with those of 140 neighbouring cells
 ==============================  =====================================================
 
 The new leaf nets have no parasitics in the edit session, which times them with no wire (EST-0027), so the split
-flops' clock reads early there, and some of the hold buffers may not be needed. We did not check which. They
-cost 0.58 um2, and the edit left 0.04 um2 under the 54% utilization.
+flops' clock reads early there, and some of the hold buffers may not be needed. They cost 0.58 um2, and the edit
+left 0.04 um2 under the 54% utilization.
+
+We timed the eight hold buffers afterwards on rel4's ``base_eco``, in OpenSTA with the FF libraries (the clock
+gate mended as in sign-off), sign-off's ``FF.spef``, the final SDC with its 5% derates, and ``scan_en`` held at
+1. The worst hold path through each buffer runs from a flop's ``QN`` to the next flop's ``SI``. Its slack less
+the buffer's own delay estimates the slack without the buffer, leaving aside the load that the buffer takes off
+the driver:
+
+==============  ==========  ============  ======================
+Buffer          Slack, ps   Delay, ps     Estimate without, ps
+==============  ==========  ============  ======================
+``hold29409``   58.69       40.71         +17.98
+``hold29410``   34.77       30.73         +4.04
+``hold29411``   53.03       34.45         +18.58
+``hold29412``   48.12       37.16         +10.96
+``hold29413``   43.88       27.63         +16.25
+``hold29414``   56.29       35.95         +20.34
+``hold29415``   58.48       38.68         +19.80
+``hold29416``   26.90       26.20         +0.70
+==============  ==========  ============  ======================
+
+By this estimate no path would miss hold at FF without its buffer, but two would keep less than the stage's
+5 ps margin. We did not take the buffers out, which would cost another ECO route, and did not run the same at
+SS or TT or in the other modes.
 
 One round of detailed routing took 52 min on 4 threads at a peak of 32.6 GB in ``rel2``. Its first optimization
 pass ended at 2,531 violations and the last at 0, with no ``DRT-1231`` stop. That machine was not always so
-quick: a repeat from a clean clone of 72f31ff took 52 min for the first pass alone on 4 threads. The route now
-takes ``ECO_ROUTE_THREADS`` (12). In release run ``rel4`` pin access took 7 min and the detailed route 39 min,
-of which the first pass took 18 min (2,122 violations) and the second 16 min, at a peak of 33.6 GB. Sign-off on the result is in
+quick: a repeat from a clean clone of 72f31ff took 52 min for the first pass alone on 4 threads. In release
+run ``rel4``, on 12 threads, pin access took 7 min and the detailed route 39 min, of which the first pass took
+18 min (2,122 violations) and the second 16 min, at a peak of 33.6 GB. Sign-off on the result is in
 ``runs/rel2.rst``: the clock slew at TT is 55.9 ps, with no flop over 60 ps.
+
+The clock screen before sign-off
+--------------------------------
+
+In ``rel4`` the stage came after a full sign-off of ``base`` (35 min) whose only use was its ``TT.spef``. The
+flow's final report extracts with the same rules and via resistances. We compared rel4's
+``6_final.spef`` of ``base`` with sign-off's three files by ``cmp``. Sign-off's ``SS.spef`` and ``TT.spef`` are
+the same file, and the flow's differs from them only in the ``*DATE`` line and the ``*DIVIDER`` character (``/``
+against ``|``).
+
+``make clock-screen`` now runs ``flow/eco_clock_slew.tcl`` on the flow's SPEF, and ``make signoff`` sends a
+variant with any flop over 60 ps at TT to the ECO stage with that SPEF for every corner, and signs off only the
+repaired variant. On rel4's ``base`` the screen printed the same five lines as the stage's own session on
+sign-off's ``TT.spef`` (above), and an edit session on the flow's SPEF into a scratch variant wrote an
+``eco.rpt`` equal to that of ``base_eco`` line for line, before the lines that the finishing steps append::
+
+   ECO: cells added 14, resized 4, removed 0, clock drivers split 4, nets routed again 435
+
+A variant that the screen passes goes to sign-off as before, and where sign-off fails, the stage repairs it on
+sign-off's own parasitics. The route takes ``ECO_ROUTE_THREADS``, which follows ``ROUTE_THREADS`` (8).
 
 Time and memory
 ---------------

@@ -85,8 +85,9 @@ worst setup and hold paths and its worst clock slew and slew pins, cut from sign
 
 - The DRC deck ran on 114 of the die's 570 windows. The SRAM views are typical only, so their timing, power and
   clock loads are estimates.
-- The ECO stage adds hold buffers from an edit session that times the new leaf nets without wire, and we did not
-  check which of them sign-off needs.
+- The ECO stage adds hold buffers from an edit session that times the new leaf nets without wire. Timed
+  afterwards at FF on sign-off's parasitics, no path would miss hold without its buffer, but two would keep
+  under 5 ps (`runs/eco.rst`). They stay, and SS, TT and the other modes were not timed so.
 - The Liberty views' margins are constants over each table, taken at the SDC's drive and loads.
 
 ## Documents
@@ -117,7 +118,8 @@ rumur (Debian package) for `make model`.
 | `make bank-crossings`, `make hold-report` | Nets that cross the context bank row at global route; hold buffers by what they feed |
 | `make views` | The hand-off views of a routed `FLOW_VARIANT` (below) |
 | `make eco`, `make eco-route` | The ECO stage on a routed `FLOW_VARIANT`, and its route rounds alone (`runs/eco.rst`) |
-| `make signoff` | The flow from a clean checkout to GDS, then `signoff --record`. Where sign-off fails, `make eco` on its parasitics into `base_eco` and sign-off again on that. Then `make checks` and `make views` on the variant signed off last; fails if any fails. Starts again from the last saved stage, and writes each stage's time to `build/stage_times.txt`. Hours on 15 cores, not in CI |
+| `make clock-screen` | The clock slew at TT of a routed `FLOW_VARIANT` on the flow's own extraction, by clock gate and buffer |
+| `make signoff` | The flow from a clean checkout to GDS and the clock screen, then `signoff --record`. Where the screen finds a flop over 60 ps of clock slew at TT, `make eco` on the flow's extraction into `base_eco` and sign-off of that alone; otherwise sign-off of `base`, and where that fails, `make eco` on its parasitics and sign-off again. Then `make checks` and `make views` on the variant signed off last; fails if any fails. Starts again from the last saved stage, and writes each stage's time to `build/stage_times.txt`. Hours on 15 cores, not in CI |
 | `make release` | `signoff run --release` on the variant that `make signoff` judged last |
 | `make pictures` | Placement, clock tree and routing pictures of a routed `FLOW_VARIANT` |
 
