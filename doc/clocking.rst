@@ -23,7 +23,7 @@ Offset of any SRAM clock pin from the flops' mean    20 ps       Plan
 
 The plan first split the skew as 35 ps of register spread and 15 ps of SRAM offset. The built tree
 holds its flops closer than that and its SRAM pins a little farther: 24.8 ps of spread and 17.7 ps of
-offset at SS in run ``rel4`` before its ECO. We split the same 50 ps again as 30 ps and 20 ps. Two flops then lie at
+offset at SS in run ``rel4`` before its ECO, whose layout ``rel5`` repeated. We split the same 50 ps again as 30 ps and 20 ps. Two flops then lie at
 most 60 ps apart, and a flop and an SRAM clock pin at most 50 ps, so the skew stays under 60 ps
 against the specification's 80 ps, where the first split allowed 70 ps. The SRAM pins remain early
 at FF (13.7 ps), which is the side on which the delay cells at the SRAM inputs close hold.
@@ -124,7 +124,7 @@ Setting                           Value
 Results
 ~~~~~~~
 
-Variant ``base_eco`` of release run ``rel4``, the routed tree after the ECO, on sign-off's extracted parasitics,
+Variant ``base_eco`` of release run ``rel5``, the routed tree after the ECO, on sign-off's extracted parasitics,
 late arrivals with the SDC's derates:
 
 ================================  ==============  ==============  ==============
@@ -142,7 +142,7 @@ clock slew at TT was 72.1 ps behind three gates with 16 flops over up to 30 um. 
 as signals, and about 80 um of such wire sets the far flops' slew, so enlarging the gates did not serve
 (``runs/rel2.rst``). The ECO now splits each gate whose
 flops see more than 56 ps at TT into two ``ICGx2`` over half the flops each, which brought the worst to 55.9 ps
-behind a gate that was not split (``runs/eco.rst``, ``runs/rel4.rst``).
+behind a gate that was not split (``runs/eco.rst``, ``runs/rel5.rst``).
 
 The SRAM clock pins are early rather than late. Their buffers sit beside the pins, while the flops' leaf nets
 route on M2 to M4 as signals and came out slower than the placement estimate by which the buffers' tree nets

@@ -85,11 +85,12 @@ Cells placed, wire length                     66,390, 1,017,448 um
 Router violations, judged DRC markers         0, 0 in 114 of 570 windows
 ============================================  ===========================
 
-``runs/rel4_paths.txt`` holds the worst paths and pins, cut by ``scripts/worst_paths.py`` from sign-off's own
+The worst paths and pins, cut by ``scripts/worst_paths.py`` from sign-off's own
 reports: the worst setup path at SS in func and capture (+20.4 ps, 22 cells from start to end) and in shift
 (+5,443.7 ps), the worst hold path at FF in every mode (+5.9 ps) and at SS in func (+31.3 ps), the worst clock
 slew pin at TT (55.9 ps at ``r2t_scheduler/waiting_bank[5].bits[16]``, x 55.8 um, y 121.8 um) and the worst slew
-pins at SS and FF.
+pins at SS and FF. Cut from ``rel5``'s reports, the same excerpts came out line for line, and they are kept as
+``runs/rel5_paths.txt``.
 
 Own checks and views
 --------------------

@@ -35,3 +35,5 @@ rel2_release,a1d56a1,signoff run --release on rel2_eco2's database,20.4,0.0,5.9,
 rel3,3cb5ac7,GDS and full sign-off from a clean clone (fa8e50a at sign-off),20.5,0.0,6.0,0,0 markers (114 of 570 windows),10991.8,66376,repeat of rel2: same figures and the same clock slew miss (72.084 ps at TT) on base; same ECO edit; stopped in the ECO route
 rel4,9151348,GDS and full sign-off from a clean clone (release run),20.5,0.0,6.0,0,0 markers (114 of 570 windows),10991.8,66376,detailed route on 12 threads; same figures as rel2 and rel3 to the last digit; clock slew miss 72.084 ps at TT on 15 flops; 5 h 27 min from synthesis to the last view
 rel4_eco,9151348,ECO on rel4's routed database and full sign-off (checks and views at 7de9a37),20.4,0.0,5.9,0,0 markers (114 of 570 windows),10993.5,66390,same edit as rel2 (4 gates split; 435 nets routed again in one 46-min round on 12 threads); SIGNOFF PASS with 28 checks; make checks PASS; views-compare PASS with no optimistic port figure
+rel5,1d10b52,GDS and clock screen from a clean clone (release run),,,,0,not run,,,base not signed off: the clock screen on the flow's SPEF read 3 drivers over 60 ps at TT (72.1 ps); final DEF and SPEF equal rel4's; detailed route 121 min on 8 threads
+rel5_eco,1d10b52,ECO on rel5's routed database and full sign-off (release run),20.4,0.0,5.9,0,0 markers (114 of 570 windows),10993.5,66390,same edit as rel4 on the flow's SPEF; SIGNOFF PASS with 28 checks and signoff --release PASS with 29; 104 of 105 sign-off figures equal rel4's; make checks PASS
