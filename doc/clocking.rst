@@ -75,7 +75,7 @@ After the tree
   flops' mean therefore gets SLVT ``BUFx6f`` buffers between it and its flops, each driving at most 16
   flops within 20 um. A single buffer for a whole leaf, with its flops 40 um apart, broke the clock
   slew limit at TT in an earlier run.
-- Each SRAM clock pin gets an SLVT ``BUFx12f`` of its own, placed beside the pin. The pin's 25 fF
+- Each SRAM clock pin gets an SLVT ``BUFx6f`` of its own, placed beside the pin. The pin's 25 fF
   stays off the tree, so the flops on the net that takes the buffer keep their arrival.
 - The buffer joins a net of the register tree that is reached from the trunk without a clock gate.
   A first try on the nearest such net shows the delay that the buffer and the pin add. Up to seven

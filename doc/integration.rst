@@ -69,7 +69,10 @@ Ports               Position (um)               Layers
 ==================  ==========================  ==========
 
 Inside the block, signals are routed on M2 to M7, M1 and M2 carry the follow-pin rails, M8 holds supply straps
-over the macros and M9 the supply mesh, so we count the whole area as blocked for chip routing on M1 to M9.
+over the macros and M9 the supply mesh. The LEF abstract obstructs M1 to M7 over the whole outline and M8 only
+under the M9 straps, where the via stacks land. The chip may therefore route over the block on M8 outside those
+obstructions and on M9 between the supply pins. The block was signed off with no wire above M7, so a chip that
+routes over it must time the block with those wires in its extraction.
 
 Clock
 -----
@@ -197,7 +200,8 @@ line, from ``scan_in`` to ``scan_out``. In run ``rel5`` the chains held 15,204 f
   there. The flow times it as an input at the functional period with no delay outside
   (``flow/scan_enable.tcl``), so that its tree to about 17,000 pins is buffered and the shift paths get hold
   repair. The chip's test controller changes ``scan_en`` at the shift pace, within the 40% budget above.
-- ``rst_n`` acts only while ``scan_en`` is low.
+- In the netlist, ``rst_n`` acts only while ``scan_en`` is low. While ``scan_en`` is high every flop takes its scan
+  input, so ``rst_n`` has no effect. The RTL has no shift path, and in it ``rst_n`` acts whatever ``scan_en`` is.
 
 Estimates
 ---------

@@ -367,7 +367,9 @@ Port                         From edge R to edge S                              
 ===========================  ========================================================  =====================================
 ``clk``                      Must run, since reset acts only at its rising edges
 ``rst_n``                    Low for edge R at least
-``scan_en``                  Must be low. While it is high, ``rst_n`` has no effect
+``scan_en``                  Must be low. While it is high, the netlist's flops
+                             shift, so ``rst_n`` has no effect. The RTL has no shift
+                             path, and in it ``rst_n`` acts whatever ``scan_en`` is
 ``scan_in``                  Ignored
 ``scan_out``                 No meaning. The RTL ties it low, and in the netlist it
                              follows the last flop of its chain
