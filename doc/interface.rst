@@ -339,8 +339,15 @@ Throughput and latency
 ----------------------
 
 - With PDUs whose buffer address and length are multiples of 32 bytes, credit and ``r2t_ready`` always high, and
-  no setup traffic, the engine sustains one payload beat per cycle and one header every two cycles. The workload
-  run measures both (the specification's targets of 1,000 beats and 500 headers per 1,000 cycles).
+  no setup traffic, the engine sustains one payload beat per cycle and one header every two cycles, as long as no
+  task waits for an R2T entry. The workload run measures both (the specification's targets of 1,000 beats and 500
+  headers per 1,000 cycles).
+- The rate is not met while tasks wait for R2T entries and grants go out. Each grant of a freed entry to a waiting
+  task is an operation in a header slot, and grants alternate with headers, so a grant made while headers wait
+  costs one header and, with 64-byte PDUs, its two beats. With 200 such tasks for 32 entries (the bench's grant
+  workload), the worst 1,000 cycles carry 970 beats and 485 headers, and the window from 10% to 90% of the headers
+  992 beats and 496 headers per 1,000 cycles. With 128-byte PDUs a header needs a slot only every fourth cycle,
+  and the same workload keeps 1,000 beats in every 1,000 cycles.
 - When the engine is otherwise idle, credit is available, and the PDU's beats are presented one per cycle from the
   cycle in which its header is presented, a header taken at edge 0 gives its first write in cycle 9, so the buffer
   manager samples it at edge 10 at the latest. This holds on the TTT path and on the hash path.

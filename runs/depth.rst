@@ -34,5 +34,9 @@ header stream fills completely at full rate. The specification's throughput is a
 count is an estimate, so we keep ``R2T_DEPTH`` at 32. The design is then about 2,800 cells (6%) over the
 planned 50,000.
 
-Unchecked: the depth was not tried against other workloads, and a workload with more tasks than entries will
-lose header slots to grants at any depth.
+A workload with more tasks than entries loses header slots to grants at any depth. The bench's grant workload
+(200 tasks, 64-byte PDUs) gets 970 writes and 485 headers in its worst 1,000 cycles at 32 entries, and 976 and 488
+at 16 on a copy of the tree with the top's default changed. Over its window from 10% to 90% of the headers both
+depths give 992 and 496.
+
+Unchecked: the depth was not tried against other workloads.

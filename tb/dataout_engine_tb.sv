@@ -1640,15 +1640,69 @@ module dataout_engine_tb;
   endfunction
 
   // TEST: WORKLOAD
+  // Counts writes and headers taken from header first_mark to header last_mark, and the fewest of each in any
+  // 1,000 consecutive cycles of that window.
+  task automatic measure_window(longint first_mark, longint last_mark, output longint start_cycle,
+                                output longint cycles, output longint writes, output longint headers,
+                                output longint worst_writes, output longint worst_headers);
+    longint start_writes;
+    longint start_headers;
+    longint write_marks[$];
+    longint header_marks[$];
+    while (header_count < first_mark)
+      step();
+    start_cycle = cycle;
+    start_writes = write_count;
+    start_headers = header_count;
+    worst_writes = 1000;
+    worst_headers = 1000;
+    write_marks.push_back(write_count);
+    header_marks.push_back(header_count);
+    while (header_count < last_mark) begin
+      step();
+      write_marks.push_back(write_count);
+      header_marks.push_back(header_count);
+      if (write_marks.size() > 1000) begin
+        worst_writes = min2(worst_writes, write_count - write_marks.pop_front());
+        worst_headers = min2(worst_headers, header_count - header_marks.pop_front());
+      end
+    end
+    cycles = cycle - start_cycle;
+    writes = write_count - start_writes;
+    headers = header_count - start_headers;
+  endtask
+
+  // Every two-beat PDU since the given counts was accepted and placed as the model predicted.
+  task automatic check_placed(longint first_write, longint first_header, longint first_r2t, longint first_task,
+                              longint pdus, longint r2ts, longint tasks, string what);
+    string err;
+    wait_idle();
+    err = model.final_check();
+    if (err != "")
+      fail({what, ": ", err});
+    if (write_count - first_write != 2 * pdus || header_count - first_header != pdus || count_of(ACCEPTED) != pdus
+        || r2t_count - first_r2t != r2ts || model.r2t_reissued != 0 || tasks_completed - first_task != tasks)
+      fail($sformatf("%s: %0d writes, %0d headers (%0d accepted), %0d R2Ts (%0d reissued), %0d tasks completed; expected %0d, %0d, %0d, %0d R2Ts and %0d tasks",
+                     what, write_count - first_write, header_count - first_header, count_of(ACCEPTED),
+                     r2t_count - first_r2t, model.r2t_reissued, tasks_completed - first_task, 2 * pdus, pdus, pdus, r2ts,
+                     tasks));
+  endtask
+
   task automatic test_workload();
     options_t o;
-    longint total;
+    longint pdus;
+    longint first_write;
+    longint first_header;
+    longint first_r2t;
+    longint first_task;
     longint start_cycle;
-    longint start_beats;
-    longint start_headers;
     longint cycles;
-    longint beats;
+    longint writes;
     longint headers;
+    longint worst_writes;
+    longint worst_headers;
+
+    // Sign-off workload, with no grant
     credit_initial = 64;
     credit_delay_min = 3;
     credit_delay_max = 3;
@@ -1657,28 +1711,54 @@ module dataout_engine_tb;
     for (int i = 0; i < 16; i++) begin
       o = default_options();
       o.conn = 16'(1 + i % 4);
+      o.edtl = 65536;
+      o.max_burst = 2048;
+      o.max_outstanding = 2;
+      o.pdu_size = 64;
+      void'(start_task(o));
+    end
+    pdus = 16 * 65536 / 64;
+    measure_window(pdus / 10, pdus * 9 / 10, start_cycle, cycles, writes, headers, worst_writes, worst_headers);
+    note($sformatf("steady window of %0d cycles: %0d writes, %0d headers; worst 1000 cycles %0d writes, %0d headers",
+                   cycles, writes, headers, worst_writes, worst_headers));
+    $display("FIGURE payload_beats_per_kcycle %0d", writes * 1000 / cycles);
+    $display("FIGURE headers_per_kcycle %0d", headers * 1000 / cycles);
+    $display("FIGURE steady_start_ns %0d", longint'(real'(start_cycle) * period_ns));
+    $display("FIGURE steady_end_ns %0d", longint'(real'(cycle) * period_ns));
+    check_placed(0, 0, 0, 0, pdus, 16 * 32, 16, "sign-off workload");
+
+    // Grant workload, more tasks than entries
+    credit_initial = 255;
+    credit_delay_min = 10;
+    credit_delay_max = 10;
+    pulse_reset(1);
+    while (!(rx_active_seen && place_active_seen))
+      step();
+    first_write = write_count;
+    first_header = header_count;
+    first_r2t = r2t_count;
+    first_task = tasks_completed;
+    for (int i = 0; i < 200; i++) begin
+      o = default_options();
+      o.slot = 1 + i;
+      o.conn = 16'(1 + i % 4);
       o.edtl = 8192;
       o.max_burst = 2048;
       o.max_outstanding = 2;
       o.pdu_size = 64;
       void'(start_task(o));
     end
-    total = 16 * 8192 / 64;
-    while (header_count < total / 10)
-      step();
-    start_cycle = cycle;
-    start_beats = beat_count;
-    start_headers = header_count;
-    while (header_count < total * 9 / 10)
-      step();
-    cycles = cycle - start_cycle;
-    beats = beat_count - start_beats;
-    headers = header_count - start_headers;
-    note($sformatf("steady window of %0d cycles: %0d beats, %0d headers", cycles, beats, headers));
-    $display("FIGURE payload_beats_per_kcycle %0d", beats * 1000 / cycles);
-    $display("FIGURE headers_per_kcycle %0d", headers * 1000 / cycles);
-    $display("FIGURE steady_start_ns %0d", longint'(real'(start_cycle) * period_ns));
-    $display("FIGURE steady_end_ns %0d", longint'(real'(cycle) * period_ns));
+    pdus = 200 * 8192 / 64;
+    wait_setups(4000);
+    measure_window(first_header + pdus / 10, first_header + pdus * 9 / 10, start_cycle, cycles, writes, headers,
+                   worst_writes, worst_headers);
+    note($sformatf("grant window of %0d cycles from cycle %0d: %0d writes, %0d headers; worst 1000 cycles %0d writes, %0d headers",
+                   cycles, start_cycle, writes, headers, worst_writes, worst_headers));
+    $display("FIGURE grant_worst_payload_beats_per_kcycle %0d", worst_writes);
+    $display("FIGURE grant_worst_headers_per_kcycle %0d", worst_headers);
+    $display("FIGURE grant_payload_beats_per_kcycle %0d", writes * 1000 / cycles);
+    $display("FIGURE grant_headers_per_kcycle %0d", headers * 1000 / cycles);
+    check_placed(first_write, first_header, first_r2t, first_task, pdus, 200 * 4, 200, "grant workload");
     finish_run();
   endtask
 

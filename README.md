@@ -52,7 +52,8 @@ The margins are thin in three places:
 
 ## Targets and results
 
-Every figure is from variant `base_eco` of release run `rel5`, sign-off's and the own checks'.
+Every figure is from variant `base_eco` of release run `rel5`, sign-off's and the own checks', except the three
+throughput rows, which the bench gives on the release RTL.
 
 | Item | Target | Measured | Source |
 |---|---|---|---|
@@ -75,8 +76,9 @@ Every figure is from variant `base_eco` of release run `rel5`, sign-off's and th
 | Gate simulation | all bench runs | 24 of 24, the reset runs among them | sign-off |
 | Scan chains | every flop, pattern shifted through | 16 chains, 15,204 flops, pass | `scripts/scan_shift_sim.py` |
 | Control outputs after reset | none unknown | none | `scripts/xcheck_sim.py` |
-| Payload throughput | 1000 beats per kcycle | 1000 | sign-off bench |
+| Payload throughput | 1000 beats per kcycle | 1000 writes | sign-off bench |
 | Header rate | 500 per kcycle | 500 | sign-off bench |
+| Throughput while tasks wait for R2T entries | 1000 beats and 500 headers per kcycle | **not met**: 970 writes and 485 headers in the worst 1000 cycles, 992 and 496 over the window, as grants take header slots | bench, grant workload |
 | Coverage, mutants | 90% lines and branches; mutant limits | 100% and 100%; passed | sign-off |
 | Power | | 121.6 mW in the workload at TT, 98.8 mW of it the SRAMs' assumed power | sign-off |
 
@@ -86,7 +88,11 @@ worst setup and hold paths and its worst clock slew and slew pins, cut from sign
 
 ## Open items
 
-`signoff/pending` is empty. What remains unchecked (`runs/rel5.rst`):
+`signoff/pending` lists one miss, `throughput_grants`. While tasks wait for R2T entries, each grant of a freed entry
+takes a header slot, and the bench's grant workload of 200 tasks with 64-byte PDUs gets 970 writes and 485 headers in
+its worst 1000 cycles (the Data-Out engine interface, Throughput and latency). The RTL is frozen, so the miss stands.
+
+What remains unchecked (`runs/rel5.rst`):
 
 - The DRC deck ran on about 180 of the die's 570 windows over two draws. The SRAM views are typical only, so
   their timing, power and clock loads are estimates.
