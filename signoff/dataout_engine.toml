@@ -80,7 +80,9 @@ names = ["setup_data[227]", "setup_data[252]", "setup_data[253]", "setup_data[25
 reason = "ImmediateData is implied by a nonzero immediate data length, and bits 255:252 are reserved"
 
 # POWER
+# The steady window is 26,214 cycles long so that a slow placement side shows in the throughput figures.
+# Power takes its activity from the 4,000 cycles in the middle of that window.
 [power]
 workload = "test=workload"
-from_ns = "steady_start_ns"
-to_ns = "steady_end_ns"
+from_ns = "power_start_ns"
+to_ns = "power_end_ns"

@@ -1725,6 +1725,8 @@ module dataout_engine_tb;
     $display("FIGURE headers_per_kcycle %0d", headers * 1000 / cycles);
     $display("FIGURE steady_start_ns %0d", longint'(real'(start_cycle) * period_ns));
     $display("FIGURE steady_end_ns %0d", longint'(real'(cycle) * period_ns));
+    $display("FIGURE power_start_ns %0d", longint'(real'(start_cycle + cycles / 2 - 2000) * period_ns));
+    $display("FIGURE power_end_ns %0d", longint'(real'(start_cycle + cycles / 2 + 2000) * period_ns));
     check_placed(0, 0, 0, 0, pdus, 16 * 32, 16, "sign-off workload");
 
     // Grant workload, more tasks than entries
