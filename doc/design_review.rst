@@ -79,7 +79,8 @@ the test or run that covers it.
    * - R10
      - The fields each task needs come to 297 bits, more than the 256-bit context.
      - Serious
-     - A 256-bit field table with 16-bit tag, DataSN and R2TSN. Out-of-range values have stated outcomes.
+     - A 256-bit field table with 16-bit tag and R2TSN and a 17-bit expected DataSN. Out-of-range values have
+       stated outcomes.
      - ``+test=bursts``
    * - R11
      - From the north-east clock pin to the farthest registers, RVT clock cells give about 440 ps of insertion

@@ -145,16 +145,19 @@ Bits     Field                                                        Width
 128:105  MaxBurstLength                                               24
 134:129  MaxOutstandingR2T, 1 to 63                                   6
 166:135  Expected offset                                              32
-182:167  Expected DataSN                                              16
+182:167  Expected DataSN, bits 15:0                                   16
 206:183  Bytes left in the sequence (FirstBurstLength left when       24
          unsolicited)
 238:207  ITT                                                          32
 254:239  R2TSN of the current solicited sequence                      16
-255      Spare, zero                                                  1
+255      Expected DataSN, bit 16                                      1
 =======  ===========================================================  ======
 
-The widths total 256. A DataSN of 65,536 or more drops the PDU, and the setup rules keep the R2TSN within 16 bits,
-as the interface specifies.
+The widths total 256 and no bit is spare. A DataSN of 65,536 or more drops the PDU, and the setup rules keep the
+R2TSN within 16 bits, as the interface specifies. The expected DataSN still needs 17 bits, because after a sequence
+of 65,536 PDUs it is 65,536 and every later PDU at the expected offset must be judged a duplicate. Its bit 16 takes
+the last bit of the context, so that no other field moves. In S5 this adds one bit to the DataSN compares and to
+the increment, and no level to the forwarding mux.
 
 A hash entry is 59 bits (valid, connection, ITT, task slot) in a 64-bit way, indexed by the 8-bit set.
 

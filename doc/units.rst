@@ -166,12 +166,16 @@ Bits     Field
 128:105  MaxBurstLength
 134:129  MaxOutstandingR2T, 1 to 63
 166:135  expected offset
-182:167  expected DataSN
+182:167  expected DataSN, bits 15:0
 206:183  bytes left in the sequence
 238:207  ITT
 254:239  R2TSN of the current solicited sequence
-255      spare, zero
+255      expected DataSN, bit 16
 =======  ================================================================================
+
+The expected DataSN counts the PDUs accepted in the current sequence and reaches 65,536 after a sequence of 65,536
+PDUs. Every DataSN is then below it, so each PDU at the expected offset is a duplicate. ``seq_check`` compares,
+increments and clears the 17 bits as one value in all three candidate contexts.
 
 Header item
 -----------

@@ -174,7 +174,7 @@ module seq_check (
     logic [31:0] field_edtl;
     logic [23:0] field_burst;
     logic [31:0] field_expected;
-    logic [15:0] field_datasn;
+    logic [16:0] field_datasn;
     logic [23:0] field_left;
     logic [31:0] remaining;
 
@@ -182,7 +182,7 @@ module seq_check (
     assign field_edtl     = candidate[source][52:21];
     assign field_burst    = candidate[source][128:105];
     assign field_expected = candidate[source][166:135];
-    assign field_datasn   = candidate[source][182:167];
+    assign field_datasn   = {candidate[source][255], candidate[source][182:167]};
     assign field_left     = candidate[source][206:183];
 
     assign remaining = field_edtl - field_expected - {8'd0, item_length};
@@ -190,8 +190,8 @@ module seq_check (
     assign candidate_tag_equal[source]    = field_tag == item_tag;
     assign candidate_offset_equal[source] = item_offset == field_expected;
     assign candidate_offset_below[source] = item_offset < field_expected;
-    assign candidate_datasn_equal[source] = item_datasn[15:0] == field_datasn;
-    assign candidate_datasn_below[source] = item_datasn[15:0] < field_datasn;
+    assign candidate_datasn_equal[source] = {1'b0, item_datasn[15:0]} == field_datasn;
+    assign candidate_datasn_below[source] = {1'b0, item_datasn[15:0]} < field_datasn;
     assign candidate_length_ends[source]  = item_length == field_left;
     assign candidate_length_fits[source]  = item_length <= field_left;
     assign candidate_task_done[source]    = remaining == 32'd0;
@@ -212,6 +212,8 @@ module seq_check (
   end
 
   // CONTEXT FIELDS
+  // The expected DataSN has 17 bits, with bit 16 in context bit 255, because it reaches 65,536 after a
+  // sequence of 65,536 PDUs and must then find every DataSN below it.
   logic        live;
   logic        unsolicited;
   logic        recovering;
@@ -220,7 +222,7 @@ module seq_check (
   logic [51:0] base;
   logic [23:0] burst;
   logic [31:0] expected;
-  logic [15:0] datasn_expected;
+  logic [16:0] datasn_expected;
   logic [23:0] left;
   logic [15:0] r2tsn;
 
@@ -232,7 +234,7 @@ module seq_check (
   assign base            = current[104:53];
   assign burst           = current[128:105];
   assign expected        = current[166:135];
-  assign datasn_expected = current[182:167];
+  assign datasn_expected = {current[255], current[182:167]};
   assign left            = current[206:183];
   assign r2tsn           = current[254:239];
 
@@ -298,10 +300,10 @@ module seq_check (
     if (accepted) begin
       data_context[2]       = 1'b0;
       data_context[166:135] = expected_next;
-      data_context[182:167] = datasn_expected + 16'd1;
+      {data_context[255], data_context[182:167]} = datasn_expected + 17'd1;
       data_context[206:183] = left - item_length;
       if (item_final) begin
-        data_context[182:167] = 16'd0;
+        {data_context[255], data_context[182:167]} = 17'd0;
         data_context[206:183] = burst_next;
         if (item_hashed) begin
           data_context[1] = 1'b0;
@@ -313,7 +315,7 @@ module seq_check (
         data_context[0] = 1'b0;
       end
     end else if (gapped) begin
-      data_context[182:167] = 16'd0;
+      {data_context[255], data_context[182:167]} = 17'd0;
       if (item_hashed) begin
         data_context[1]       = 1'b0;
         data_context[206:183] = burst_now;

@@ -2451,6 +2451,7 @@ module dataout_engine_tb;
   task automatic test_bursts();
     options_t o;
     int slot;
+    int other;
     int held[4];
     int count;
     bring_up(4);
@@ -2492,18 +2493,72 @@ module dataout_engine_tb;
       task_hold[held[i]] = 0;
     wait_idle();
 
-    // DataSN up to 65,535 in one sequence, out-of-range DataSNs dropped
+    // DataSN up to 65,535 in one sequence, out-of-range DataSNs dropped. The burst holds one PDU more than
+    // 65,536, so after DataSN 65,535 the expected DataSN is 65,536 and the PDU that would carry it is dropped.
     o = default_options();
     o.edtl = 2097152 + 64;
-    o.max_burst = 2097152;
-    o.max_outstanding = 2;
+    o.max_burst = 2097152 + 32;
+    o.max_outstanding = 1;
     o.pdu_size = 32;
     slot = start_task(o);
     inject(slot, 4096, ACT_DATASN_HIGH);
     inject(slot, 2097152 - 32, ACT_DATASN_HIGH);
+    wait_r2ts(slot, 1);
+
+    // Every PDU at the expected offset is now a duplicate, whichever context S5 takes. Near the end of the
+    // sequence credit comes one at a time, so S6 holds on a full command FIFO and the first pair takes the S6
+    // register. Another slot's header moves the task out of the S7 register, so the next pair reads the bank,
+    // and the last pair takes the S7 register.
+    while (sends[slot][0].length - sends[slot][0].sent > 200 * 32)
+      step();
+    lookahead = 2;
+    credit_hold = 1;
+    while (sends[slot].size() > 0) begin
+      wait_cycles(8);
+      credit_hold = 0;
+      step();
+      credit_hold = 1;
+    end
+    task_hold[slot] = 1;
+    count = count_of(DROP_DUPLICATE);
+    send_pdu(slot, 0, 65535, 2097152, 32, 1);
+    send_pdu(slot, 0, 0, 2097152, 32, 1);
+    repeat (24) begin
+      wait_cycles(8);
+      credit_hold = 0;
+      step();
+      credit_hold = 1;
+    end
+    credit_hold = 0;
+    lookahead = 16;
+    while (queued_headers[slot] > 0)
+      step();
+    wait_cycles(100);
+    other = free_slot();
+    push_pdu(-1, {6'b0, 16'h0001, 10'(other)}, o.conn, 0, 0, 0, 32, 1, 0, 0);
+    send_pdu(slot, 0, 0, 2097152, 32, 1);
+    push_pdu(-1, {6'b0, 16'h0001, 10'(other)}, o.conn, 0, 0, 0, 32, 1, 0, 0);
+    send_pdu(slot, 0, 65535, 2097152, 32, 1);
+    while (queued_headers[slot] > 0)
+      step();
+    wait_cycles(100);
+    send_pdu(slot, 0, 65535, 2097152, 32, 1);
+    send_pdu(slot, 0, 0, 2097152, 32, 1);
+    while (queued_headers[slot] > 0)
+      step();
+    wait_cycles(100);
+    expect_verdicts(DROP_RANGE, 5, "DataSN at or above 65,536");
+    if (count_of(DROP_DUPLICATE) != count + 6)
+      fail("bench: the PDUs after DataSN 65,535 were not all judged duplicates");
+    if (r2ts_of(slot) != 1)
+      fail("a PDU at the expected offset after 65,536 PDUs of one sequence started recovery");
+
+    // only a gap ends the sequence, through its recovery R2T
+    send_pdu(slot, 0, 1, 2097152 + 16, 16, 1);
+    task_hold[slot] = 0;
     wait_closed(slot, 300000);
-    expect_verdicts(DROP_RANGE, 4, "DataSN at or above 65,536");
-    expect_r2t(slot, 1, 1, 2097152, 64, 0);
+    expect_r2t(slot, 1, 0, 2097152, 32, 1);
+    expect_r2t(slot, 2, 1, 2097152 + 32, 32, 0);
 
     // R2TSN to 1,023 with the smallest bursts
     o = default_options();
