@@ -40,8 +40,10 @@ export SYNTH_MEMORY_MAX_BITS = 16384
 
 # FLOORPLAN
 # The outline is fixed at RTL freeze from the routed cell area of the first full pass, at 54% and
-# 1.6:1. Without CORE_SIZE, floorplan.tcl sizes the core from the synthesized area.
-export CORE_SIZE = 293.760x181.980
+# 1.6:1. Without CORE_SIZE, floorplan.tcl sizes the core from the synthesized area. The core is five
+# sites wider than at freeze, the most that the specification's die area allows, to take the cells of
+# the sequence and abort fixes at 54%.
+export CORE_SIZE = 294.030x181.980
 export CORE_TARGET_UTILIZATION = 54
 export CORE_ASPECT = 1.6
 export CORE_MARGIN_UM = 2.16
