@@ -303,6 +303,10 @@ usual. After the last of them, ``setup_abort_done`` pulses for one cycle with ``
 pulses in a cycle later than every such write, and no write of the old task follows it. Aborts complete in the
 order of their setup transfers.
 
+The pulse also waits until the task's R2T entries are freed. A recovery R2T or reissue of a gap or SNACK taken
+shortly before the abort may still be presented ahead of the pulse, and an R2T already on ``r2t_`` is still sent,
+but no R2T of the task is newly presented on ``r2t_`` at or after the edge that samples ``setup_abort_done``.
+
 An abort of a slot that is not live makes no change apart from the ``setup_abort_done`` pulse. This includes a
 task that completed while the abort was on its way. Its final write with ``place_last`` is placed first, and the
 slot is free only at ``setup_abort_done`` (see Task slots and tags).
@@ -463,8 +467,9 @@ Removal and a later lookup                     A lookup of a header taken after 
                                                either way the PDU is dropped
 SNACK and the completion of the same R2T       Order free. If the sequence ends first, the SNACK is dropped.
                                                Otherwise the R2T is reissued and its duplicate data later dropped
-SNACK and an abort of the same task            Order free. The R2T is reissued or not, and any data for it is
-                                               dropped because the task is not live
+SNACK and an abort of the same task            Order free. The R2T is reissued before ``setup_abort_done`` or
+                                               not at all, and any data for it is dropped because the task is not
+                                               live
 SNACK and the first issue of the same R2T      A SNACK transferred after the R2T was presented reissues it, unless
                                                its sequence has ended. For one transferred earlier the order is
                                                free: either the R2T is presented once with ``r2t_recovery`` = 0,

@@ -350,6 +350,19 @@ Signal                         Meaning
 ``command_ready``              Registered. Low when fewer than two entries are free
 =============================  ====================================================================================
 
+An abort marker and the scheduler free of the same abort leave S6 at one edge. The marker completes at the head
+of the FIFO, and ``setup_abort_done`` pulses, only in a cycle in which no free is in the scheduler's request or
+search stage. The abort's own free has then reached the write stage, where it blocks the issue of the task's
+entries for one cycle and releases them, so no R2T of the task is presented after the pulse.
+
+=====================  ====================  ======================================================================
+Signal                 Direction             Meaning
+=====================  ====================  ======================================================================
+``free_request``       scheduler to          A free from S6 is in the scheduler's request register. Placement
+                       placement             registers it, ORed with an abort marker taken from S6, as the wait
+                                             for the free
+=====================  ====================  ======================================================================
+
 Header pipeline to r2t_scheduler and recovery
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

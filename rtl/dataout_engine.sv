@@ -193,6 +193,9 @@ module dataout_engine #(
   logic [31:0]  reissue_offset;
   logic         reissue_ready;
 
+  // ABORT COMPLETION
+  logic         free_request;
+
   // UNITS
   ingress ingress (
     .clk               (clk),
@@ -266,6 +269,7 @@ module dataout_engine #(
     .place_last        (place_last),
     .place_active      (place_active),
     .place_credit      (place_credit),
+    .free_request      (free_request),
     .setup_abort_done  (setup_abort_done),
     .setup_abort_task  (setup_abort_task)
   );
@@ -456,6 +460,7 @@ module dataout_engine #(
     .reissue_r2tsn        (reissue_r2tsn),
     .reissue_offset       (reissue_offset),
     .reissue_ready        (reissue_ready),
+    .free_request         (free_request),
     .r2t_valid            (r2t_valid),
     .r2t_ready            (r2t_ready),
     .r2t_itt              (r2t_itt),

@@ -31,6 +31,7 @@ module placement (
   input  logic         place_credit,
 
   // Abort completion
+  input  logic         free_request,
   output logic         setup_abort_done,
   output logic [9:0]   setup_abort_task
 );
@@ -88,6 +89,8 @@ module placement (
   logic         discard_step;
   logic         step;
   logic         done;
+  logic         free_pending;
+  logic         abort_done;
 
   logic [7:0]   credit;
   logic         credit_pulse;
@@ -178,7 +181,8 @@ module placement (
   assign discard_step = head_valid & discard_kind & head_beat & beat_valid;
   assign step = issue | discard_step;
   assign beat_take = step & head_beat;
-  assign done = head_valid & (abort_kind | empty | (step & head_final));
+  assign abort_done = head_valid & abort_kind & !free_pending;
+  assign done = abort_done | (head_valid & !abort_kind & (empty | (step & head_final)));
   assign head_end = head_rest[4:0] + head_shift;
   assign rest_after = {1'b0, head_rest[6:0]} + {3'd0, head_shift};
 
@@ -214,6 +218,16 @@ module placement (
       head_beat   <= head_rest > 24'd32;
       head_final  <= (head_rest[23:7] == 17'd0) & (rest_after <= 8'd64);
     end
+  end
+
+  // FREE WAIT
+  // An abort and its scheduler free leave S6 at one edge. The abort completes only when no free is in the
+  // scheduler's request or search stage, so no R2T of the task appears after setup_abort_done.
+  always_ff @(posedge clk) begin
+    if (!core_rst_n)
+      free_pending <= 1'b0;
+    else
+      free_pending <= (command_valid & (command_kind == KIND_ABORT)) | free_request;
   end
 
   // CREDIT
@@ -304,7 +318,7 @@ module placement (
       place_valid      <= core_rst_n & issue;
       place_last       <= core_rst_n & issue & head_final & head_last;
       place_active     <= sweep_done;
-      setup_abort_done <= core_rst_n & head_valid & abort_kind;
+      setup_abort_done <= core_rst_n & abort_done;
     end
   end
 

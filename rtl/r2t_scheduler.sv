@@ -34,6 +34,9 @@ module r2t_scheduler #(
   input  logic [31:0]  reissue_offset,
   output logic         reissue_ready,
 
+  // Abort completion
+  output logic         free_request,
+
   // R2T port
   output logic         r2t_valid,
   input  logic         r2t_ready,
@@ -330,6 +333,10 @@ module r2t_scheduler #(
   assign hazard_search = search_valid & (search_task == request_task) & (request_from_s6 | search_from_s6);
   assign hazard_decide = decide_valid & (decide_task == request_task) & (request_from_s6 | decide_from_s6);
   assign request_advance = request_valid & !hazard_search & !hazard_decide;
+
+  // Placement holds an abort until no free is in the request or search stage, because a free in the
+  // decide stage already blocks the issue of its task's entries.
+  assign free_request = request_valid & request_from_s6 & (request_kind == KIND_FREE);
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin

@@ -2125,6 +2125,37 @@ module dataout_engine_tb;
     void'(start_task(o));
     wait_closed(4);
     expect_r2t(4, 0, 0, 1024, 1024, 0);
+
+    // Abort behind a gap or a SNACK of its task, at a sweep of spacings. The recovery step marks the task's
+    // entries while the abort's free waits behind it in the scheduler. Its R2Ts may go out before
+    // setup_abort_done, and the model fails any R2T of the task first sampled at or after that edge.
+    snack_timer = 0;
+    for (int snack = 0; snack < 2; snack++) begin
+      for (int spacing = 1; spacing <= 14; spacing++) begin
+        o = default_options();
+        o.slot = 5;
+        o.edtl = 4096;
+        o.max_burst = 512;
+        o.max_outstanding = 4;
+        o.respond = 0;
+        mark = r2t_log.size();
+        void'(start_task(o));
+        wait_r2t(5, int'(mark), 3, 0);
+        if (snack == 0) begin
+          send_pdu(5, 0, 0, 100, 100, 0);
+          wait_taken(5, 1);
+        end
+        else begin
+          send_snack(5, 1, task_tag[5]);
+          wait_setups();
+        end
+        wait_cycles(spacing - 1);
+        abort_task(5);
+        wait_closed(5, 2000);
+        wait_cycles(40);
+      end
+    end
+    snack_timer = 1;
     finish_run();
   endtask
 
@@ -2770,6 +2801,7 @@ module dataout_engine_tb;
     foreach (holders[k])
       respond(holders[k]);
     wait_idle();
+
     finish_run();
   endtask
 
