@@ -117,7 +117,7 @@ New task   1          New context from the held parameters; hash insert when the
                       otherwise an entry request
 Abort      2          Context cleared, abort marker to placement, scheduler free, hash removal when the task
                       is in its unsolicited phase
-Grant      3          Entry request from the context when the task is live and solicited; no context write
+Grant      3          Ask when the task is live and solicited, otherwise a free; no context write
 =========  =========  ======================================================================================
 
 Hash table
@@ -372,7 +372,8 @@ The scheduler takes one request from S6 per transfer. All fields come from the S
 Signal                           Meaning
 ===============================  ================================================================================
 ``schedule_valid``
-``schedule_kind[1:0]``           0 ask, 1 sequence complete, 2 free (abort), 3 not used
+``schedule_kind[1:0]``           0 ask, 1 sequence complete, 2 free (abort, or a grant that finds no task to
+                                 ask for), 3 not used
 ``schedule_task[9:0]``
 ``schedule_tag[15:0]``
 ``schedule_itt[31:0]``           Ask only
@@ -387,8 +388,13 @@ Signal                           Meaning
 - Ask: the task wants entries. The scheduler makes one burst by the rules of the interface specification (R2T
   issue), or marks the task waiting when no entry is free, and also marks it waiting when it still wants more
   after this one.
-- Sequence complete: the entry of (task, R2TSN) is rewritten as the task's next burst or freed.
+- Sequence complete: the entry of (task, R2TSN) is rewritten as the task's next burst or freed. The waiting bit is
+  cleared when the task wants no more, also when the task holds no entry of that R2TSN.
 - Free: every entry of the task is freed and its waiting bit cleared.
+
+A grant reserves one free entry for its task until an ask or a free of that task reaches the write stage. S5 turns
+every grant into one of the two, so every reservation ends. A grant to a task that is not live or is in its
+unsolicited phase becomes a free, so the task gets nothing and its waiting bit is cleared.
 
 Grants come back as operations:
 

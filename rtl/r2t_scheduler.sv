@@ -760,15 +760,14 @@ module r2t_scheduler #(
   end
 
   // GRANT RESERVATIONS
-  // A grant reserves a free entry until its task asks again. An abort, or the completion that frees
-  // the task's last entry, also ends the reservation, because a grant that finds its task not live
-  // at S5 makes no request.
+  // A grant reserves a free entry until its task asks or is freed. S5 turns every grant into an ask,
+  // or into a free when the task is not live or is in its unsolicited phase, so every reservation ends.
   for (genvar s = 0; s < 4; s++) begin : reservation
     assign reserve_hit[s] = reserve_valid[s] & (reserve_task[s] == decide_task);
   end
 
   assign reserved = {2'd0, reserve_valid[0]} + {2'd0, reserve_valid[1]} + {2'd0, reserve_valid[2]} + {2'd0, reserve_valid[3]};
-  assign reserve_resolve = is_ask | is_free | (released_last & (decide_count == 6'd1));
+  assign reserve_resolve = is_ask | is_free;
   assign reserve_slot[0] = !reserve_valid[0];
   assign reserve_slot[1] = !reserve_valid[1] & reserve_valid[0];
   assign reserve_slot[2] = !reserve_valid[2] & (&reserve_valid[1:0]);
@@ -795,9 +794,10 @@ module r2t_scheduler #(
 
   // WAITING VECTOR
   // One write a cycle. The request in the write stage has it first, and a grant commits only in a
-  // cycle without an S6 request there.
+  // cycle without an S6 request there. A sequence end clears the mark when the task wants no more,
+  // also when it finds no entry, so a task that completes without R2Ts keeps no mark.
   always_comb begin
-    decide_waiting_write = is_free | is_ask | (is_complete & decide_found & (decide_empty | !decide_more));
+    decide_waiting_write = is_free | is_ask | (is_complete & (decide_empty | (decide_found & !decide_more)));
     decide_waiting_value = is_ask & wants & (!available | (decide_more & decide_count_more));
   end
 

@@ -392,8 +392,10 @@ module seq_check (
         schedule_kind_next = SCHEDULE_FREE;
         hash_next          = live & unsolicited;
       end
+      // A grant to a task that is not live or is unsolicited sends a free, which ends the reservation.
       default: begin
-        schedule_next = live & ~unsolicited;
+        schedule_next      = 1'b1;
+        schedule_kind_next = (live & ~unsolicited) ? SCHEDULE_ASK : SCHEDULE_FREE;
       end
     endcase
   end

@@ -2620,6 +2620,7 @@ module dataout_engine_tb;
     int late_waiter;
     int late_asker;
     longint mark;
+    longint abort_edge;
     bring_up(4);
 
     // every entry taken by tasks of one connection that never answer
@@ -2756,8 +2757,9 @@ module dataout_engine_tb;
 
     // A task that starts waiting while a grant search runs. An abort frees two entries with one task
     // waiting, and a new task that wants two entries is set up at a sweep of distances behind it, from a
-    // group between the last grant and the waiting task. Both entries must be used within the limit,
-    // whichever task the grant goes to.
+    // group between the last grant and the waiting task. Both entries must be used within 36 edges of the
+    // abort's transfer, whichever task the grant goes to. That allows two grant rounds, about 29 edges
+    // here, and fails a grant spent on a slot that is not waiting.
     fill_entries(600, 512, holders);
     for (int k = 0; k < 2; k++) begin
       abort_task(holders[0]);
@@ -2782,6 +2784,7 @@ module dataout_engine_tb;
       mark = r2t_log.size();
       abort_task(pair_holder);
       wait_setups();
+      abort_edge = cycle;
       wait_cycles(distance);
       o.slot = 32 * (2 * distance + 1) + 5;
       o.edtl = 4096;
@@ -2792,6 +2795,9 @@ module dataout_engine_tb;
       if (r2t_log.size() - mark != 2)
         fail($sformatf("two entries freed with task %0d waiting, task %0d set up %0d cycles behind: %0d R2Ts, expected 2",
                        late_waiter, late_asker, distance, r2t_log.size() - mark));
+      if (r2t_log[mark + 1].cycle - abort_edge > 36)
+        fail($sformatf("two entries freed with task %0d waiting, task %0d set up %0d cycles behind: second R2T taken %0d edges after the abort, limit 36",
+                       late_waiter, late_asker, distance, r2t_log[mark + 1].cycle - abort_edge));
       abort_task(late_waiter);
       abort_task(late_asker);
       wait_closed(pair_holder);
@@ -2802,6 +2808,77 @@ module dataout_engine_tb;
       respond(holders[k]);
     wait_idle();
 
+    // Grants that find nothing. Task 100 holds every entry. Task 5 is marked waiting and then completes on
+    // Data-Out PDUs sent before any R2T of it, and task 9 waits. The end of one of task 100's sequences
+    // frees an entry, which must go to task 9. Then the same with slot 10, whose completed task is followed
+    // by a new task of the slot in its unsolicited phase, and task 12 waiting.
+    o = default_options();
+    o.slot = 100;
+    o.edtl = 512 * depth;
+    o.max_burst = 512;
+    o.max_outstanding = 63;
+    o.respond = 0;
+    mark = r2t_log.size();
+    void'(start_task(o));
+    wait_r2t(100, int'(mark), depth - 1, 0);
+    for (int round = 0; round < 2; round++) begin
+      o = default_options();
+      o.slot = 5 + 5 * round;
+      o.edtl = 1024;
+      o.max_burst = 1024;
+      o.max_outstanding = 2;
+      o.respond = 0;
+      o.hold = 1;
+      late_waiter = start_task(o);
+      wait_setups();
+      wait_cycles(50);
+      for (int k = 0; k < 4; k++)
+        send_pdu(late_waiter, 0, k, 256 * k, 256, k == 3);
+      wait_closed(late_waiter, 2000);
+      if (round == 1) begin
+        o.initial_r2t = 0;
+        o.first_burst = 1024;
+        o.edtl = 2048;
+        void'(start_task(o));
+        wait_setups();
+        if (!model.tasks[10].unsolicited)
+          fail("bench: task 10 set up again is not in its unsolicited phase");
+      end
+      o = default_options();
+      o.slot = 9 + 3 * round;
+      o.edtl = 1024;
+      o.max_burst = 512;
+      o.max_outstanding = 1;
+      o.respond = 0;
+      late_asker = start_task(o);
+      wait_setups();
+      wait_cycles(50);
+      mark = r2t_log.size();
+      send_pdu(100, 0, 0, 512 * round, 512, 1);
+      wait_r2t(late_asker, int'(mark), 0, 0, 600);
+    end
+    abort_task(100);
+    abort_task(9);
+    abort_task(10);
+    abort_task(12);
+    wait_idle();
+
+    // every entry is still usable
+    o = default_options();
+    o.slot = 200;
+    o.edtl = 512 * (depth + 8);
+    o.max_burst = 512;
+    o.max_outstanding = 63;
+    o.respond = 0;
+    mark = r2t_log.size();
+    void'(start_task(o));
+    wait_setups();
+    wait_quiet_r2t(200);
+    if (r2t_log.size() - mark != depth)
+      fail($sformatf("a task that wants %0d bursts got %0d R2Ts, expected all %0d entries", depth + 8,
+                     r2t_log.size() - mark, depth));
+    abort_task(200);
+    wait_idle();
     finish_run();
   endtask
 
