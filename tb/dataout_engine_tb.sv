@@ -2207,6 +2207,37 @@ module dataout_engine_tb;
     void'(start_task(o));
     wait_closed(4);
     expect_r2t(4, 0, 0, 1024, 1024, 0);
+
+    // Abort behind a gap or a SNACK of its task, at a sweep of spacings. The recovery step marks the task's
+    // entries while the abort's free waits behind it in the scheduler. Its R2Ts may go out before
+    // setup_abort_done, and the model fails any R2T of the task first sampled at or after that edge.
+    snack_timer = 0;
+    for (int snack = 0; snack < 2; snack++) begin
+      for (int spacing = 1; spacing <= 14; spacing++) begin
+        o = default_options();
+        o.slot = 5;
+        o.edtl = 4096;
+        o.max_burst = 512;
+        o.max_outstanding = 4;
+        o.respond = 0;
+        mark = r2t_log.size();
+        void'(start_task(o));
+        wait_r2t(5, int'(mark), 3, 0);
+        if (snack == 0) begin
+          send_pdu(5, 0, 0, 100, 100, 0);
+          wait_taken(5, 1);
+        end
+        else begin
+          send_snack(5, 1, task_tag[5]);
+          wait_setups();
+        end
+        wait_cycles(spacing - 1);
+        abort_task(5);
+        wait_closed(5, 2000);
+        wait_cycles(40);
+      end
+    end
+    snack_timer = 1;
     finish_run();
   endtask
 
@@ -2726,6 +2757,7 @@ module dataout_engine_tb;
     int late_waiter;
     int late_asker;
     longint mark;
+    longint abort_edge;
     bring_up(4);
 
     // every entry taken by tasks of one connection that never answer
@@ -2862,8 +2894,9 @@ module dataout_engine_tb;
 
     // A task that starts waiting while a grant search runs. An abort frees two entries with one task
     // waiting, and a new task that wants two entries is set up at a sweep of distances behind it, from a
-    // group between the last grant and the waiting task. Both entries must be used within the limit,
-    // whichever task the grant goes to.
+    // group between the last grant and the waiting task. Both entries must be used within 36 edges of the
+    // abort's transfer, whichever task the grant goes to. That allows two grant rounds, about 29 edges
+    // here, and fails a grant spent on a slot that is not waiting.
     fill_entries(600, 512, holders);
     for (int k = 0; k < 2; k++) begin
       abort_task(holders[0]);
@@ -2888,6 +2921,7 @@ module dataout_engine_tb;
       mark = r2t_log.size();
       abort_task(pair_holder);
       wait_setups();
+      abort_edge = cycle;
       wait_cycles(distance);
       o.slot = 32 * (2 * distance + 1) + 5;
       o.edtl = 4096;
@@ -2898,6 +2932,9 @@ module dataout_engine_tb;
       if (r2t_log.size() - mark != 2)
         fail($sformatf("two entries freed with task %0d waiting, task %0d set up %0d cycles behind: %0d R2Ts, expected 2",
                        late_waiter, late_asker, distance, r2t_log.size() - mark));
+      if (r2t_log[mark + 1].cycle - abort_edge > 36)
+        fail($sformatf("two entries freed with task %0d waiting, task %0d set up %0d cycles behind: second R2T taken %0d edges after the abort, limit 36",
+                       late_waiter, late_asker, distance, r2t_log[mark + 1].cycle - abort_edge));
       abort_task(late_waiter);
       abort_task(late_asker);
       wait_closed(pair_holder);
@@ -2906,6 +2943,78 @@ module dataout_engine_tb;
     end
     foreach (holders[k])
       respond(holders[k]);
+    wait_idle();
+
+    // Grants that find nothing. Task 100 holds every entry. Task 5 is marked waiting and then completes on
+    // Data-Out PDUs sent before any R2T of it, and task 9 waits. The end of one of task 100's sequences
+    // frees an entry, which must go to task 9. Then the same with slot 10, whose completed task is followed
+    // by a new task of the slot in its unsolicited phase, and task 12 waiting.
+    o = default_options();
+    o.slot = 100;
+    o.edtl = 512 * depth;
+    o.max_burst = 512;
+    o.max_outstanding = 63;
+    o.respond = 0;
+    mark = r2t_log.size();
+    void'(start_task(o));
+    wait_r2t(100, int'(mark), depth - 1, 0);
+    for (int round = 0; round < 2; round++) begin
+      o = default_options();
+      o.slot = 5 + 5 * round;
+      o.edtl = 1024;
+      o.max_burst = 1024;
+      o.max_outstanding = 2;
+      o.respond = 0;
+      o.hold = 1;
+      late_waiter = start_task(o);
+      wait_setups();
+      wait_cycles(50);
+      for (int k = 0; k < 4; k++)
+        send_pdu(late_waiter, 0, k, 256 * k, 256, k == 3);
+      wait_closed(late_waiter, 2000);
+      if (round == 1) begin
+        o.initial_r2t = 0;
+        o.first_burst = 1024;
+        o.edtl = 2048;
+        void'(start_task(o));
+        wait_setups();
+        if (!model.tasks[10].unsolicited)
+          fail("bench: task 10 set up again is not in its unsolicited phase");
+      end
+      o = default_options();
+      o.slot = 9 + 3 * round;
+      o.edtl = 1024;
+      o.max_burst = 512;
+      o.max_outstanding = 1;
+      o.respond = 0;
+      late_asker = start_task(o);
+      wait_setups();
+      wait_cycles(50);
+      mark = r2t_log.size();
+      send_pdu(100, 0, 0, 512 * round, 512, 1);
+      wait_r2t(late_asker, int'(mark), 0, 0, 600);
+    end
+    abort_task(100);
+    abort_task(9);
+    abort_task(10);
+    abort_task(12);
+    wait_idle();
+
+    // every entry is still usable
+    o = default_options();
+    o.slot = 200;
+    o.edtl = 512 * (depth + 8);
+    o.max_burst = 512;
+    o.max_outstanding = 63;
+    o.respond = 0;
+    mark = r2t_log.size();
+    void'(start_task(o));
+    wait_setups();
+    wait_quiet_r2t(200);
+    if (r2t_log.size() - mark != depth)
+      fail($sformatf("a task that wants %0d bursts got %0d R2Ts, expected all %0d entries", depth + 8,
+                     r2t_log.size() - mark, depth));
+    abort_task(200);
     wait_idle();
     finish_run();
   endtask
