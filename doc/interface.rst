@@ -165,7 +165,7 @@ Header and payload channels
   bits 7:0 of the first beat. The bytes of the last beat above the PDU's length carry no meaning.
 - Headers and payload arrive in the same PDU order. A header may arrive before or after its payload, by any
   number of PDUs, and the engine pairs the n-th header with the n-th payload.
-- A header with length 0 carries no beats and is dropped.
+- A header with length 0 carries no beats.
 
 The ITT hash set is the XOR of the six bytes of ``{connection[15:0], ITT[31:0]}``, 8 bits. The same function of
 the setup packet's connection and ITT is used when a task is set up and when it is aborted.
@@ -185,7 +185,7 @@ Sequence check
 
 A PDU is dropped when its task is not live, its tag differs from the task's tag (TTT path), it came with TTT
 ``0xFFFFFFFF`` and the task is not in its unsolicited phase, it came with a TTT and the task is in its
-unsolicited phase, or its DataSN is 65,536 or more.
+unsolicited phase, its DataSN is 65,536 or more, or its length is 0.
 
 Otherwise the engine compares the PDU with three values in the task's context: the expected offset E, the
 expected DataSN N and the bytes left in the current sequence B.
@@ -248,6 +248,8 @@ outstanding from the moment it is made until the sequence of its R2TSN ends.
   still wants more stays waiting. A setup never waits for an entry.
 - When a sequence ends, its entry is rewritten as the task's next burst, or freed when the task wants no more. A
   rewritten entry counts as newly made. It becomes the task's newest entry and takes a new age.
+- A sequence end takes effect in the scheduler no later than 6 edges after the edge that samples the first write
+  of the PDU that ends it. No presentation of its R2T begins later, and a SNACK of it transferred later is dropped.
 
 An entry is presented on ``r2t_`` once when it is made. It counts as presented from the edge at which its R2T
 appears on ``r2t_`` with ``r2t_valid`` high, and the R2T then stays there until it is taken. A mark for reissue
@@ -257,10 +259,13 @@ entry that is still waiting, for its first presentation or for a reissue, adds n
 Entries waiting to be presented go out one per transfer, oldest first by the age at which each was made or last
 rewritten. A mark for reissue keeps the entry's age. A task's entries are made in R2TSN order, so the R2Ts of one
 task that wait together come out in R2TSN order, first issues and reissues alike, and a recovery R2T goes out
-ahead of the reissues of the task's later R2Ts. Between tasks the same age order holds. Where two entries are
-made within a few cycles of each other, their ages depend on pipeline timing, so that order is free.
+ahead of the reissues of the task's later R2Ts. Between tasks the same age order holds. Entries take their ages in
+the order in which the header pipeline handles the items that make or rewrite them: setups and headers in the
+order given under Requests that meet, and grants anywhere among them.
 
-A freed entry is never left unused while a task waits for one.
+A freed entry is never left unused while a task waits for one. Grants go out one at a time. While a task waits
+and an entry is free, they come at most 10 cycles apart, unless a new task or abort is offered on ``setup_`` or
+the header pipeline stalls, since both hold grants back.
 
 ``r2t_recovery`` is 0 on an entry's first presentation and 1 on every presentation caused by a mark. An entry
 marked before its first presentation is therefore presented once, with ``r2t_recovery`` = 0.
@@ -294,18 +299,25 @@ A SNACK is queued as an event. It marks the entry of its task and R2TSN for reis
 the task holds that entry and the tag matches. Otherwise it is dropped. A SNACK for an entry that has not yet been
 presented changes nothing (see R2T issue). A SNACK does not change the task's context or recovery state.
 
+Gap events and SNACKs are answered in queue order. With the engine otherwise idle and ``r2t_ready`` high, a
+SNACK's reissue is presented within 15 edges of its transfer, and a recovery R2T within 20 edges of the gap's
+header.
+
 Abort
 -----
 
 An abort makes the task not live, frees every R2T entry of the task, clears its waiting mark and removes its hash
 entry when it has one. Writes of PDUs whose headers were taken before the abort are still placed, with credit as
-usual. After the last of them, ``setup_abort_done`` pulses for one cycle with ``setup_abort_task`` = slot. It
-pulses in a cycle later than every such write, and no write of the old task follows it. Aborts complete in the
-order of their setup transfers.
+usual. ``setup_abort_done`` follows the placement or discard of every PDU whose header was taken before the
+abort, dropped ones included, and pulses for one cycle with ``setup_abort_task`` = slot. It pulses in a cycle
+later than every such write, and no write of the old task follows it. Aborts complete in the order of their
+setup transfers.
 
 The pulse also waits until the task's R2T entries are freed. A recovery R2T or reissue of a gap or SNACK taken
 shortly before the abort may still be presented ahead of the pulse, and an R2T already on ``r2t_`` is still sent,
 but no R2T of the task is newly presented on ``r2t_`` at or after the edge that samples ``setup_abort_done``.
+With the engine otherwise idle, the pulse is sampled within 16 edges of the abort's transfer, also when a gap or
+SNACK of the task was taken just before it.
 
 An abort of a slot that is not live makes no change apart from the ``setup_abort_done`` pulse. This includes a
 task that completed while the abort was on its way. Its final write with ``place_last`` is placed first, and the
@@ -337,15 +349,16 @@ Credit
 - The counter saturates at 255. The buffer manager never has more than 255 credits out.
 - A write that waits only for credit is presented so that the buffer manager samples it no later than three edges
   after the edge that samples the credit pulse. To sustain one write per cycle, the buffer manager's initial
-  credits must cover its own latency from a write to the returned credit, plus those three cycles.
+  credits must cover its own latency, in edges from the edge that samples a write to the edge that samples the
+  credit returned for it, plus those three edges.
 
 Throughput and latency
 ----------------------
 
-- With PDUs whose buffer address and length are multiples of 32 bytes, credit and ``r2t_ready`` always high, and
-  no setup traffic, the engine sustains one payload beat per cycle and one header every two cycles, as long as no
-  task waits for an R2T entry. The workload run measures both (the specification's targets of 1,000 beats and 500
-  headers per 1,000 cycles).
+- With PDUs whose buffer address and length are multiples of 32 bytes, enough credit (see Credit), ``r2t_ready``
+  always high, and no setup traffic, the engine sustains one payload beat per cycle and one header every two
+  cycles, as long as no task waits for an R2T entry. The workload run measures both (the specification's targets
+  of 1,000 beats and 500 headers per 1,000 cycles).
 - The rate is not met while tasks wait for R2T entries and grants go out. Each grant of a freed entry to a waiting
   task is an operation in a header slot, and grants alternate with headers, so a grant made while headers wait
   costs one header and, with 64-byte PDUs, its two beats. With 200 such tasks for 32 entries (the bench's grant
@@ -467,7 +480,9 @@ Removal and an insert to one set               A new task may see a way as still
                                                unsolicited sequence, or an abort. The task then takes another free
                                                way, or starts solicited when none is free. Order free. A setup
                                                transferred after the first write of the PDU that ends the sequence,
-                                               or after the abort's ``setup_abort_done``, sees the way free
+                                               8 or more edges after the header of the PDU that breaks it with the
+                                               engine otherwise idle, or after the abort's ``setup_abort_done``,
+                                               sees the way free
 Abort right behind its task's unsolicited end  The abort may clear the way that the PDU has just freed. No insert
                                                can come between two adjacent items, so the way is still free and
                                                no entry of another task changes
@@ -475,7 +490,8 @@ Removal and a later lookup                     A lookup of a header taken after 
                                                entry misses, or hits a task that has left its unsolicited phase;
                                                either way the PDU is dropped
 SNACK and the completion of the same R2T       Order free. If the sequence ends first, the SNACK is dropped.
-                                               Otherwise the R2T is reissued and its duplicate data later dropped
+                                               Otherwise the R2T is reissued and its duplicate data later dropped.
+                                               R2T issue gives when the end takes effect
 SNACK and an abort of the same task            Order free. The R2T is reissued before ``setup_abort_done`` or
                                                not at all, and any data for it is dropped because the task is not
                                                live
@@ -483,6 +499,7 @@ SNACK and the first issue of the same R2T      A SNACK transferred after the R2T
                                                its sequence has ended. For one transferred earlier the order is
                                                free: either the R2T is presented once with ``r2t_recovery`` = 0,
                                                or it is presented and then reissued with ``r2t_recovery`` = 1
+SNACK and a gap event of the same task         Order free
 Gap event and a resend that ends recovery      Order free for the gap's own R2T. If the resend completes the
                                                sequence first, no recovery R2T is made. Otherwise one is made and
                                                its data is later dropped as a duplicate. Every later R2T of the
