@@ -118,8 +118,13 @@ foreach name [split [string trim [read $channel]] "\n"] {
 close $channel
 
 # SLEW AND TIMING
+# The delay cells serve hold repair alone. repair_design times a new net without wire, and in run rel6 it
+# took HB1xp67 as the repeater of two scan enable nets, which then drove their routed wire at 375 ps.
+set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_*}]
+set_dont_use $delay_cells
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -verbose
 
 # LEGALIZATION
