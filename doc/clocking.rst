@@ -3,7 +3,7 @@ Clocking
 
 ``dataout_engine`` has one clock, ``clk``, which enters at a pin on M7 at the north-east corner of the
 block. It runs at 1.111 ns in the functional and capture modes and at 10 ns in scan shift. The clock
-reaches about 12,900 flops, the clock gates in front of the gated registers, and 18 SRAM clock pins:
+reaches 15,205 flops in run ``rel6``, the clock gates in front of the gated registers, and 18 SRAM clock pins:
 one on each of the eight context macros, the four hash ways and the two staging macros, and a read
 and a write clock on each of the two event queue macros.
 

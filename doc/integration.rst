@@ -6,8 +6,7 @@ active-low reset, ``rst_n``. These notes are for the chip team that places its f
 port. What is seen at the ports is specified in the Data-Out engine interface, and the floorplan and budgets are
 derived in the Data-Out engine design specification.
 
-Measured figures come from variant ``base_eco`` of release run ``rel5``, the routed run with its ECO that passed
-sign-off (``runs/rel5.rst``).
+Measured figures come from variant ``base_eco2`` of run ``rel6``, the routed run with its ECO (``runs/rel6.rst``).
 
 Outline
 -------
@@ -18,10 +17,10 @@ die edge to the core.
 ==================  ========================  ========================
 Outline             Die (um)                  Core (um)
 ==================  ========================  ========================
-Plan and ``rel5``   298.08 x 186.30           293.76 x 181.98
+``rel6``            298.35 x 186.30           294.03 x 181.98
 ==================  ========================  ========================
 
-The die is 55,532 um2 at a width to height ratio of 1.600.
+The die is 55,583 um2 at a width to height ratio of 1.601.
 
 Pins
 ----
@@ -53,7 +52,7 @@ The 431 ``rx_`` pins lie on the west edge above the context banks, whose top is 
 put ``rx_data`` beside the bank row, and its nets ran east over the banks, where no repeater can stand, and
 broke the slew limit.
 
-Pin positions of run ``rel5``:
+Pin positions of run ``rel6``:
 
 ==================  ==========================  ==========
 Ports               Position (um)               Layers
@@ -63,9 +62,9 @@ Ports               Position (um)               Layers
 ``rx_hdr_*``        y = 146.27 to 184.19        M4, M6
 ``setup_*``         x = 109.16 to 164.27        M5, M7
 ``rst_n``, scan     x = 165.80 to 194.90        M5, M7
-``r2t_*``           x = 196.62 to 293.77        M5, M7
+``r2t_*``           x = 196.62 to 294.01        M5, M7
 ``place_*``         y = 51.13 to 184.14         M4, M6
-``clk``             x = 296.08                  M7
+``clk``             x = 296.34                  M7
 ==================  ==========================  ==========
 
 Inside the block, signals are routed on M2 to M7, M1 and M2 carry the follow-pin rails, M8 holds supply straps
@@ -134,7 +133,7 @@ Power
 
 The block has two supply nets, ``VDD`` and ``VSS``, and its supply pins are the vertical M9 straps of its mesh
 (``flow/pdn.tcl``): 1.6 um wide, one ``VDD`` and one ``VSS`` strap in every 10.8 um, 5.4 um apart. In run
-``rel5`` each net has 27 straps, ``VSS`` centred at x = 4.86 um and every 10.8 um after, ``VDD`` at x = 10.26 um
+``rel6`` each net has 27 straps, ``VSS`` centred at x = 4.86 um and every 10.8 um after, ``VDD`` at x = 10.26 um
 and every 10.8 um after, from y = 2.15 to 184.15 um. Inside the block, via stacks join the straps to the M1 and M2
 follow-pin rails. Over the macros, horizontal M8 straps 1.6 um wide at the same 10.8 um pitch, 94 of ``VDD`` and
 96 of ``VSS``, join the M9 straps to the M5 straps on the macros' M4 supply pins.
@@ -146,20 +145,18 @@ strap is fed in sign-off's drop analysis, so the chip should reach all of them.
 ========================================  ======================================================
 Power figure                              Value
 ========================================  ======================================================
-Power in the workload, run ``rel5``       121.6 mW at TT in func, of which 98.8 mW is counted
+Power in the workload, run ``rel6``       122.9 mW at TT in func, of which 98.9 mW is counted
                                           for the macros (estimate)
 Macro power assumed, per macro            4 mW for ``fakeram_256x128`` and ``fakeram7_64x256``,
                                           2 mW for ``fakeram_256x64`` and ``fakeregfile_128x64``,
                                           52 mW for the 16 macros
-Static IR drop, run ``rel5``              2.84% on ``VDD`` and 2.27% on ``VSS`` (estimate),
-                                          worst just north of the context banks
-                                          on ``VDD`` and at the event queue macro
-                                          ``recovery/queue_low`` on ``VSS``,
-                                          against 3% per rail
+Static IR drop, run ``rel6``              2.29% on ``VDD`` and 2.27% on ``VSS`` (estimate),
+                                          worst on both at the event queue macro
+                                          ``recovery/queue_low``, against 3% per rail
 ========================================  ======================================================
 
-The workload is the bench's sustained run at one payload beat per cycle, and its activity is counted over the
-window in which traffic is steady. The drop is computed with ideal supplies at the block's M9 straps. In the chip
+The workload is the bench's sustained run at one payload beat per cycle, and its activity is counted over 4,000
+cycles in the middle of the window in which traffic is steady. The drop is computed with ideal supplies at the block's M9 straps. In the chip
 the drops of the levels add, so the chip's own drop from its supply pads to these straps must be budgeted on top, within
 the chip's limit.
 
@@ -188,8 +185,8 @@ Scan
 The flow swaps every flop for an ``SDFH`` scan flop and stitches 16 chains, chain i from ``scan_in[i]`` to
 ``scan_out[i]``. ``flow/scan_stitch.tcl`` writes the order of every chain to ``scan_chains.txt`` with the placement
 results of the run: a line ``chain i scan_in[i] scan_out[i] length`` for each chain, followed by its flops one a
-line, from ``scan_in`` to ``scan_out``. In run ``rel5`` the chains held 15,204 flops, 950 in each of 12 chains and
-951 in the other 4. The SRAM macros are not on the chains.
+line, from ``scan_in`` to ``scan_out``. In run ``rel6`` the chains held 15,205 flops, 950 in each of 11 chains and
+951 in the other 5. The SRAM macros are not on the chains.
 
 - ``SDFH`` has only the inverted output ``QN``, so every flop of a chain inverts the data it passes on. The test
   program takes each chain's polarity from the final netlist, where any inverter that the flow put on the way also

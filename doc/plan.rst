@@ -209,7 +209,7 @@ clock and repair cells at an average of about 0.16 um2.
 
 - Core area = (17,719 + 10,500) / 0.54 = 52,257 um2.
 - At 1.6:1, height = sqrt(52,257 / 1.6) = 180.7 um and width = 1.6 x 180.7 = 289.2 um.
-- The core is about 289 x 181 um, with a margin of 2.16 um on every side to the die edge.
+- The estimate gives a core of about 289 x 181 um, with a margin of 2.16 um on every side to the die edge.
 
 Before RTL freeze the floorplan script derived the outline from the synthesized netlist: the cell area with every
 flop swapped for its scan twin, grown by 15% for the tree, hold buffers and repair, plus the macro area, at 54% and
@@ -218,9 +218,11 @@ flop swapped for its scan twin, grown by 15% for the tree, hold buffers and repa
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit 3fb0748, the last commit that changed ``rtl/``. The freeze is declared with the
-commit that fixes the outline below in the flow (``CORE_SIZE`` in ``flow/config.mk``). From here on an RTL
-change needs a reason from a report, a review or a failing test, and coverage runs in CI.
+The RTL was frozen at commit 3fb0748. The freeze is declared with the commit that fixes the outline below in the
+flow (``CORE_SIZE`` in ``flow/config.mk``). From there on an RTL change needs a reason from a report, a review or a
+failing test, and coverage runs in CI. Four changes have followed, each with its test: the command FIFO for the
+setup path of run ``close3``, and, laid out together in run ``rel6``, the 17-bit expected DataSN, the abort that
+completes only once the task's R2T entries are freed, and grants that always end their reservation.
 
 The outline is derived from the routed database of run ``full2``:
 
@@ -237,6 +239,10 @@ Die area at 54%, 2.16 um margin          about 55,531 um2
 Die width x height at 1.6:1              298.080 x 186.300 um (55,532 um2)
 Core width x height                      293.760 x 181.980 um (53,459 um2)
 =======================================  =====================================
+
+For the three fixes of run ``rel6`` the core is five sites wider, 294.030 x 181.980 um (53,508 um2), and the die
+298.350 x 186.300 um (55,583 um2, 1.601:1). That is the widest die inside the specification's die area of 55,475
+to 55,587 um2 at this height, and it gives the cells about 26 um2 more at 54%.
 
 Integration sees the die, so the die is the 1.6:1 rectangle. Its width less the margins is a whole number of
 sites (5,440 of 0.054 um) and its height less the margins a whole number of rows (674 of 0.270 um). Runs
@@ -338,8 +344,8 @@ Scan
 
 The flow swaps every flop for its scan twin after floorplan and stitches 16 chains after a rough placement. The
 flops are cut into 16 vertical strips of equal count, west to east, and each chain runs south down the west half of
-its strip and back north, so both ends lie near the scan pins on the north edge. At about 12,900 flops a chain holds
-about 800. ASAP7 scan flops have only QN, so every stage inverts.
+its strip and back north, so both ends lie near the scan pins on the north edge. Run ``rel6`` has 15,205 flops, 950 or
+951 to a chain. ASAP7 scan flops have only QN, so every stage inverts.
 
 Once the clock tree is built, each chain is ordered again by clock leaf, before timing repair. It keeps its flops
 and its ends, and the flops on one leaf net follow one another, so that most shift paths launch and capture on the
@@ -416,18 +422,17 @@ The estimate before synthesis is about 51,000 cells: ``r2t_scheduler`` 23,000 at
 vector, ``seq_check`` and ``context_store`` 8,000, ``placement`` and ``staging`` 8,000, ``task_setup`` 4,000,
 ``ingress`` 3,000, ``task_lookup`` 3,000 and ``recovery`` 2,000.
 
-``R2T_DEPTH`` moves the size most, at about 550 cells per entry, and concurrent solicited bursts scale with it.
-After the first synthesis at the default of 32 entries, which gives N cells, we set
+``R2T_DEPTH`` moves the size most, and concurrent solicited bursts scale with it. Trial syntheses at 20, 24 and 28
+entries cost about 490 cells an entry, and the workload lost throughput at every depth from 26 to 30 (996 to 998
+beats per 1,000 cycles), because its 16 tasks want 32 bursts at once and each grant to a waiting task takes a
+header slot. Throughput is a target of the specification and the cell count an estimate, so we keep 32 entries.
+The run record R2T scheduler depth gives both trials.
 
-    R2T_DEPTH = 32 + round((50,000 - N) / 550), limited to 16 to 48,
-
-which comes nearest 50,000 cells. The first synthesis is then repeated at the chosen depth to confirm it.
-
-==========================================  ================
-Figure                                      Value
-==========================================  ================
-Cells at ``R2T_DEPTH`` = 32 (N)             to be measured
-Chosen ``R2T_DEPTH``                        to be measured
-Cells at the chosen depth                   to be measured
-SLVT share of cells                         to be measured
-==========================================  ================
+===========================================  ==============================================
+Figure                                       Value
+===========================================  ==============================================
+Cells at ``R2T_DEPTH`` = 32 (N)              52,500 synthesized, run ``rel6``
+Depth nearest 50,000 cells                   27 (N - 5 x 490, about 50,050 cells)
+Chosen ``R2T_DEPTH``                         32
+SLVT share of cells                          SLVT_FIGURE
+===========================================  ==============================================

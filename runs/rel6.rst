@@ -1,0 +1,105 @@
+Run rel6
+========
+
+Run ``rel6`` lays out the three engine fixes at once. It is ``make signoff`` in a fresh clone of commit 4506caf,
+with ``build/`` empty at the start, on the machine's 15 cores: placement, the tree and global route on 8 threads,
+the detailed routes on 12 and sign-off with ``-j 12``.
+
+What changed since rel5
+-----------------------
+
+- The expected DataSN is 17 bits, bit 16 in the spare context bit 255. After 65,536 PDUs of one sequence a PDU at
+  E with DataSN 0 was accepted as if N were 0, and one with DataSN 65,535 was taken for a gap. ``+test=bursts``
+  now sends both after a sequence of 65,536 PDUs.
+- ``setup_abort_done`` waits until no free is in the R2T scheduler's request stage, so the abort's own free has
+  released the task's entries first. A gap or SNACK step of the task taken just before the abort used to mark an
+  entry that issue presented after the pulse. ``+test=abort`` sweeps the abort 1 to 14 edges behind a gap header
+  and behind a SNACK.
+- Every grant ends its entry reservation. A grant whose task was not live or was in its unsolicited phase sent no
+  request, so its reservation, and one entry, was lost until reset. A sequence end that finds no entry of the
+  task now also clears its waiting mark. ``+test=entries_full`` covers both.
+- The workload figures count writes at ``place_valid`` over 26,214 cycles, and ``+test=workload`` adds the grant
+  workload with 200 tasks for 32 entries. Power takes its activity from 4,000 cycles in the middle.
+- The core is five sites wider, 294.030 x 181.980 um, the widest die inside the specification's die area.
+
+Placement grew
+--------------
+
+Synthesis of the new RTL gave 52,500 cells and 8,351 um2, 190 cells and 30 um2 fewer than release 1.0's RTL
+synthesized the same way in a scratch clone of fdc3c1c, whose core is five sites narrower. Placement grew it more than before. The scratch clone,
+taken through placement on 2 threads beside the detailed route, shows why::
+
+   fdc3c1c   [WARNING GPL-0999] Revert to iter:  687 overflow: 0.200 HPWL: 629077738
+             [INFO RSZ-0038] Inserted 12 buffers in 7 nets.
+   4506caf   [INFO GPL-1001] Global placement finished at iteration 725
+             [INFO RSZ-0038] Inserted 941 buffers in 463 nets.
+
+Release 1.0's global placement diverged near its end and went back to a snapshot at 20% overflow, which left the
+cells closer together. This run's placement converged, with 6% more wire (732,485 um against 688,262 um after
+detailed placement), and the repair before the tree buffered 463 nets. The growth lies in ``context_store``
+(+93 um2), ingress (+53 um2) and the flow's port and repair buffers (+65 um2).
+
+=======================================  ==================  ==================
+Figure                                   fdc3c1c (scratch)   ``rel6``
+=======================================  ==================  ==================
+Synthesized cells, area                  52,690, 8,381 um2   52,500, 8,351 um2
+Placed cells, area (taps included)       55,648, 9,784 um2   56,343, 9,959 um2
+Cell area after global route                                 11,228 um2
+Utilization after global route                               54.39%
+=======================================  ==================  ==================
+
+The die may grow no further, so the utilization limit of 54% is missed in this run (below). We did not change
+the placement settings, since any change needs its own trial at placement and a full layout.
+
+Stage times
+-----------
+
+============================================  ============
+Stage                                         Time
+============================================  ============
+Synthesis                                     2 min 39 s
+Floorplan                                     1 min 29 s
+Placement                                     8 min 0 s
+Clock tree                                    4 min 54 s
+Global route with repair                      40 min 58 s
+Detailed route and fill, 12 threads           57 min 2 s
+Finish and GDS                                6 min 27 s
+Clock screen                                  1 min 0 s
+============================================  ============
+
+The detailed route's passes went 31,483, 5,184, 4,401, 132, 4, 2, 2 and 0 violations, with a peak of 35.9 GB.
+
+The clock screen found three drivers just over the limit, behind other gates than in rel5::
+
+   ECO: clock slew 60.7 ps at TT behind placement/fifo_entry\[22\].entry_gate/gate_copy7 (ICGx4_ASAP7_75t_SL), split
+   ECO: clock slew 60.1 ps at TT behind r2t_scheduler/entry\[10\].static_gate/gate (ICGx4_ASAP7_75t_SL), split
+   ECO: clock slew 60.8 ps at TT behind r2t_scheduler/entry\[19\].static_gate/gate_copy7 (ICGx4_ASAP7_75t_SL), split
+   ECO: 3 clock drivers over 60 ps at TT, 3 over 56 ps to split
+
+and the ECO stage split the three gates on the flow's SPEF::
+
+   ECO: cells added 15, resized 10, removed 0, clock drivers split 3, nets routed again 595
+
+Its route took 47 min on 12 threads, with 0 violations at the end.
+
+First ECO and its sign-off
+--------------------------
+
+Sign-off of ``base_eco`` passed 27 checks and failed one::
+
+   FAIL  electrical   13 of 19 items passed, 676 s
+           fail slew/func/SS: 4 pins over; worst ingress/place18806/A 0.3776 ns (at most 0.227), ingress/wire30683/Y 0.3744 ns (at most 0.227)
+   SIGNOFF FAIL dataout_engine (not signed off): 27 passed; failed: electrical
+
+The flow's ``base`` had eight scan enable pins of the FIFO entry gates between 227.3 and 230.8 ps at SS, and the
+ECO's ``repair_design`` mended them with five buffers. It times a new net without wire (EST-0027), and with the
+delay cells usable for hold repair it took ``HB1xp67_ASAP7_75t_L`` for ``ingress/wire30683`` and ``wire30684``.
+After routing those two cells drove their nets at 374 and 362 ps. Commit fb6102c bars HB1xp67 and HB2xp67 from the
+ECO's slew and setup repair and frees them again for its hold repair. We stopped ``make signoff`` before its own
+checks, pulled fb6102c into the clone and ran ``make signoff ECO_VARIANT=base_eco2
+SIGNOFF_ECO_OUT=build/signoff/dataout_engine_eco2``. It passed over every flow stage and the clock screen, and
+the ECO stage made the same edit into ``base_eco2`` with ``BUFx2_ASAP7_75t_L`` in both places::
+
+   ECO: cells added 15, resized 10, removed 0, clock drivers split 3, nets routed again 599
+
+The other checks of ``base_eco`` passed, the gate-level runs with the longer workload among them (24 of 24, 27 min).
