@@ -124,29 +124,30 @@ Setting                           Value
 Results
 ~~~~~~~
 
-Variant ``base_eco`` of release run ``rel5``, the routed tree after the ECO, on sign-off's extracted parasitics,
-late arrivals with the SDC's derates:
+Variant ``base_eco2`` of run ``rel6``, the routed tree after the ECO, on sign-off's extracted parasitics, late
+arrivals with the SDC's derates:
 
 ================================  ==============  ==============  ==============
 Figure                            SS              FF              Limit
 ================================  ==============  ==============  ==============
-Insertion delay                   335.1 ps        236.1 ps        350 ps
-Skew                              46.5 ps         33.3 ps         80 ps
-Register spread                   24.0 ps         17.7 ps         30 ps
-SRAM offset                       18.6 ps         14.6 ps         20 ps
-Clock slew at the flops, TT       55.9 ps                         60 ps
+Insertion delay                   346.9 ps        245.4 ps        350 ps
+Skew                              65.4 ps         46.7 ps         80 ps
+Register spread                   40.6 ps         25.7 ps         30 ps
+SRAM offset                       13.6 ps         11.8 ps         20 ps
+Clock slew at the flops, TT       53.3 ps                         60 ps
 ================================  ==============  ==============  ==============
 
-Sign-off passed the port skew (17.2 ps at SS) and gives a skew of 42.1 ps by its own measure. Before the ECO its
-clock slew at TT was 72.1 ps behind three gates with 16 flops over up to 30 um. Their leaf nets route on M2 to M4
-as signals, and about 80 um of such wire sets the far flops' slew, so enlarging the gates did not serve
-(``runs/rel2.rst``). The ECO now splits each gate whose
-flops see more than 56 ps at TT into two ``ICGx2`` over half the flops each, which brought the worst to 55.9 ps
-behind a gate that was not split (``runs/eco.rst``, ``runs/rel5.rst``).
+The register spread at SS misses the plan's 30 ps, while the skew meets the specification's 80 ps. The earliest
+flop arrives at 281.5 ps against the flops' mean of 322.1 ps. Sign-off passed the port skew (37.1 ps at SS) and
+gives a skew of 59.6 ps by its own measure. Before the ECO the clock slew at TT was 60.8 ps behind three gates.
+Their leaf nets route on M2 to M4 as signals, and the detailed router lays some of them much longer than their
+half-perimeter, so enlarging the gates did not serve (``runs/rel2.rst``). The ECO splits each gate whose flops see
+more than 56 ps at TT into two ``ICGx2`` over half the flops each (``runs/eco.rst``, ``runs/rel6.rst``).
 
-The SRAM clock pins are early rather than late. Their buffers sit beside the pins, while the flops' leaf nets
-route on M2 to M4 as signals and came out slower than the placement estimate by which the buffers' tree nets
-were chosen. The SRAM pins arrive up to 18.6 ps before the flops' mean of 311.1 ps.
+The SRAM clock pins arrive from 308.5 to 329.4 ps at SS, within 13.6 ps of the flops' mean of 322.1 ps. Against
+the flops that capture their read data, the staging pins are up to 15.3 ps early and the event queue pins up to
+12.6 ps late. Their buffers sit beside the pins, while the flops' leaf nets route on M2 to M4 as signals and do not
+follow the placement estimate by which the buffers' tree nets were chosen.
 
 With the tree's nets on M5 to M7, as in earlier runs, the M6 and M7 wire values read low against extraction.
 The trials of ``runs/tree_trials.rst`` therefore judge the tree at global route, whose estimate lies closer to

@@ -195,8 +195,9 @@ line, from ``scan_in`` to ``scan_out``. In run ``rel6`` the chains held 15,205 f
   1.111 ns, with ``scan_en`` low.
 - Sign-off holds ``scan_en`` at 1 in shift and at 0 in func and capture, so no change of ``scan_en`` is timed
   there. The flow times it as an input at the functional period with no delay outside
-  (``flow/scan_enable.tcl``), so that its tree to about 17,000 pins is buffered and the shift paths get hold
-  repair. The chip's test controller changes ``scan_en`` at the shift pace, within the 40% budget above.
+  (``flow/scan_enable.tcl``), so that its tree is buffered and the shift paths get hold repair. In run ``rel6``
+  the tree reaches 16,527 pins, 15,205 scan flops and 1,322 clock gates. The chip's test controller changes
+  ``scan_en`` at the shift pace, within the 40% budget above.
 - In the netlist, ``rst_n`` acts only while ``scan_en`` is low. While ``scan_en`` is high every flop takes its scan
   input, so ``rst_n`` has no effect. The RTL has no shift path, and in it ``rst_n`` acts whatever ``scan_en`` is.
 
