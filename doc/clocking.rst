@@ -124,7 +124,7 @@ Setting                           Value
 Results
 ~~~~~~~
 
-Variant ``base_eco2`` of run ``rel6``, the routed tree after the ECO, on sign-off's extracted parasitics, late
+Variant ``base_eco2_swap`` of run ``rel6``, the routed tree after the ECO, on sign-off's extracted parasitics, late
 arrivals with the SDC's derates:
 
 ================================  ==============  ==============  ==============
@@ -132,13 +132,13 @@ Figure                            SS              FF              Limit
 ================================  ==============  ==============  ==============
 Insertion delay                   346.9 ps        245.4 ps        350 ps
 Skew                              65.4 ps         46.7 ps         80 ps
-Register spread                   40.6 ps         25.7 ps         30 ps
-SRAM offset                       13.6 ps         11.8 ps         20 ps
+Register spread                   40.6 ps         25.6 ps         30 ps
+SRAM offset                       13.6 ps         11.7 ps         20 ps
 Clock slew at the flops, TT       53.3 ps                         60 ps
 ================================  ==============  ==============  ==============
 
 The register spread at SS misses the plan's 30 ps, while the skew meets the specification's 80 ps. The earliest
-flop arrives at 281.5 ps against the flops' mean of 322.1 ps. Sign-off passed the port skew (37.1 ps at SS) and
+flop arrives at 281.5 ps against the flops' mean of 322.1 ps. Sign-off passed the port skew (37.0 ps at SS) and
 gives a skew of 59.6 ps by its own measure. Before the ECO the clock slew at TT was 60.8 ps behind three gates.
 Their leaf nets route on M2 to M4 as signals, and the detailed router lays some of them much longer than their
 half-perimeter, so enlarging the gates did not serve (``runs/rel2.rst``). The ECO splits each gate whose flops see

@@ -6,7 +6,7 @@ active-low reset, ``rst_n``. These notes are for the chip team that places its f
 port. What is seen at the ports is specified in the Data-Out engine interface, and the floorplan and budgets are
 derived in the Data-Out engine design specification.
 
-Measured figures come from variant ``base_eco2`` of run ``rel6``, the routed run with its ECO (``runs/rel6.rst``).
+Measured figures come from variant ``base_eco2_swap`` of run ``rel6``, the routed run with its ECO (``runs/rel6.rst``).
 
 Outline
 -------

@@ -103,3 +103,22 @@ the ECO stage made the same edit into ``base_eco2`` with ``BUFx2_ASAP7_75t_L`` i
    ECO: cells added 15, resized 10, removed 0, clock drivers split 3, nets routed again 599
 
 The other checks of ``base_eco`` passed, the gate-level runs with the longer workload among them (24 of 24, 27 min).
+
+Second ECO and the driver swap
+------------------------------
+
+``base_eco2`` routed clean in 36 min and passed the four slew pins of ``base_eco``, but sign-off found three
+others just over the limit at FF::
+
+   FAIL  electrical   16 of 19 items passed, 337 s
+           fail slew/func/FF: 3 pins over; worst placement/fifo_entry[31].entry_gate/gate_copy4/SE 0.2275 ns (at most 0.227), placement/fifo_entry[30].entry_gate/gate_copy3/SE 0.2273 ns (at most 0.227)
+
+All three lie at the far end of one scan enable net of 60 SE pins, driven by ``wire30310`` (``BUFx24_ASAP7_75t_R``).
+The ECO's own extraction had read them at 227.2 to 227.5 ps at SS. ``make eco-swap`` (commit dfa5011) swaps
+that buffer for ``BUFx24_ASAP7_75t_SL``, which has the same footprint, so no wire changes, and runs the flow's
+finishing steps and GDS into ``base_eco2_swap``::
+
+   ECO: wire30310 BUFx24_ASAP7_75t_R to BUFx24_ASAP7_75t_SL
+
+We stopped the sign-off of ``base_eco2`` once its electrical check had failed, and signed off ``base_eco2_swap``
+by hand with ``--record``. Its own checks and views ran beside the end of that sign-off.

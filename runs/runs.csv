@@ -37,3 +37,5 @@ rel4,9151348,GDS and full sign-off from a clean clone (release run),20.5,0.0,6.0
 rel4_eco,9151348,ECO on rel4's routed database and full sign-off (checks and views at 7de9a37),20.4,0.0,5.9,0,0 markers (114 of 570 windows),10993.5,66390,same edit as rel2 (4 gates split; 435 nets routed again in one 46-min round on 12 threads); SIGNOFF PASS with 28 checks; make checks PASS; views-compare PASS with no optimistic port figure
 rel5,1d10b52,GDS and clock screen from a clean clone (release run),,,,0,not run,,,base not signed off: the clock screen on the flow's SPEF read 3 drivers over 60 ps at TT (72.1 ps); final DEF and SPEF equal rel4's; detailed route 121 min on 8 threads
 rel5_eco,1d10b52,ECO on rel5's routed database and full sign-off (release run),20.4,0.0,5.9,0,0 markers (114 of 570 windows),10993.5,66390,same edit as rel4 on the flow's SPEF; SIGNOFF PASS with 28 checks and signoff --release PASS with 29; 104 of 105 sign-off figures equal rel4's; make checks PASS
+rel6,4506caf,GDS and clock screen from a clean clone,,,,0,not run,,,three engine fixes laid out once; core five sites wider; global placement converged (release 1.0's had reverted at 20% overflow) and repair buffered 463 nets; utilization 54.39% after global route; clock screen 3 drivers over 60 ps at TT (60.8 ps); detailed route 57 min on 12 threads
+rel6_eco,4506caf,ECO on rel6's routed database and full sign-off,4.1,0.0,6.4,0,0 markers (114 of 570 windows),11230.3,67497,3 clock gates split; SIGNOFF FAIL on electrical only: 4 slew pins over 227 ps (377.6 ps) behind two HB1xp67 that the ECO's slew repair chose as repeaters; gate-level runs 24 of 24 with the longer workload; own checks not run by make (utilization 54.39% and register spread 40.6 ps at SS by hand)

@@ -7,99 +7,119 @@ recovery R2Ts and reissued R2Ts to the transmit PDU builder. It is one flat bloc
 about 50,000 standard cells and 16 SRAM macros, full scan and clock gating, and its clock enters at the
 north-east corner.
 
-**Status: SIGNOFF PASS, release 1.0.** Build release 1.0 from commit 1d10b52. Its release run `rel5`, one
-`make signoff` from a clean clone of that commit, gave SIGNOFF PASS on variant `base_eco` in func, shift and
-capture at SS, TT and FF with nothing pending, and `signoff run --release` passed on the same database. The RTL
-is frozen at commit 3fb0748, with one change since, in the command FIFO, for the setup path of run `close3`.
+**Status: not signed off.** Run `rel6` lays out commit 4506caf, which mends three engine faults of release 1.0:
+the expected DataSN wrapped after 65,536 PDUs, an aborted task's R2T could appear after `setup_abort_done`, and a
+grant to a completed task lost an R2T entry until reset. Sign-off of its final variant `base_eco2_swap` gave
+SIGNOFF PASS in func, shift and capture at SS, TT and FF. Three of the project's own figures miss and stand in `signoff/pending`: utilization is 54.39% of
+the core against the specification's 54%, throughput falls to 970 beats and 485 headers per 1,000 cycles while
+tasks wait for R2T entries, and the register spread of the clock tree is 40.6 ps against the plan's 30 ps.
+Release 1.0 (commit 1d10b52, run `rel5`) is the last build that passed with nothing pending, and it carries the
+three faults.
 
 <img src="runs/placed.png" width="450" alt="placement by unit">
 
-Placement of release run `rel5` by unit, with the 16 SRAM macros outlined and named, drawn from its final
-database by `make pictures`. The context banks lie along the south edge, staging in the south-east corner, the
+Placement of run `rel6` by unit, with the 16 SRAM macros outlined and named, drawn from the final database of
+`base_eco2_swap` by `make pictures`. The context banks lie along the south edge, staging in the south-east corner, the
 hash ways in the north-west and the event queue in the north centre. `runs/clock_tree.png` shows the clock tree
 and `runs/routed.png` the routing over the same floorplan.
 
-## Release 1.0
+## Build
 
 | Item | Value |
 |---|---|
-| Release commit | 1d10b52. Later commits change records and documents, and commit 938998b sets the detailed route from 8 threads back to 12, which changes no result |
-| Release run | `rel5`: `make signoff` in a fresh clone of 1d10b52 with `build/` empty, stopped twice and started again (`runs/rel5.rst`) |
-| Variant signed off | `base_eco`, the routed `base` after the ECO stage split four clock gates |
-| Sign-off | SIGNOFF PASS, 28 checks passed, nothing pending |
-| Release bars | `make release`: SIGNOFF PASS, 29 checks passed, its record check matching all 20 figures of `runs/signoff.csv` |
-| Own checks | `make checks`: PASS |
-| Views | `make views` and `make views-compare`: PASS; no port figure of the Liberty views is optimistic against the derated block, and each boundary SDC gives its mode's port slacks |
+| Commit | 4506caf for the RTL, the flow and the first ECO; fb6102c for the ECO stage as run; dfa5011 for the driver swap. The commits after dfa5011 change documents and records |
+| Run | `rel6` (`runs/rel6.rst`): `make signoff` in a fresh clone of 4506caf with `build/` empty, then at fb6102c `make signoff ECO_VARIANT=base_eco2 SIGNOFF_ECO_OUT=build/signoff/dataout_engine_eco2`, then at dfa5011 `make eco-swap FLOW_VARIANT=base_eco2 ECO_SWAP=wire30310` and sign-off of `base_eco2_swap` |
+| Variant | `base_eco2_swap`: the routed `base`, with three clock gates split by the ECO stage (`base_eco2`) and one scan enable buffer swapped for its SLVT twin |
+| Sign-off | SIGNOFF PASS, 28 checks passed |
+| Own checks | `make checks`: FAIL on utilization (54.39%) and the plan's register spread (40.6 ps at SS); the scan shift and the unknowns after reset pass |
+| Views | `make views`: PASS. `make views-compare` was not run on `rel6` |
+| Release bars | not run, since `signoff/pending` is not empty |
 
-To build the release, clone the release commit and run `make signoff`, then `make release` and
-`make views-compare`. On this machine's 15 cores `rel5` took 5 h 52 min from synthesis to the last view, with
-the detailed routes on 8 threads and its two stops, stage by stage in `runs/rel5.rst`. On 12 threads, as at commit 938998b, the
-detailed routes took about a third less in `rel4`. A stopped `make signoff` starts again from the last result
-that it saved, and `rel5` was stopped and started again twice.
+To build the same database, clone dfa5011 and run `make signoff`, which gives the ECO variant as `base_eco`, then
+`make eco-swap FLOW_VARIANT=base_eco ECO_SWAP=wire30310` and `signoff run signoff/dataout_engine.toml -D
+variant=base_eco_swap`. The swap is not yet a stage of `make signoff`. A stopped `make signoff` starts again from
+the last result that it saved. On this machine's 15 cores `rel6` took 4 h 35 min from synthesis to the last view, with two ECO rounds, the swap and three sign-offs, stage by stage in `runs/rel6.rst`.
+
+Two sign-offs of `rel6` failed on slew alone, each mended by a scripted ECO on the routed database:
+
+- `base_eco` (commit 4506caf): the ECO's slew repair put the delay cell HB1xp67 on two new scan enable nets,
+  which then drove their routed wire at 378 ps at SS. Commit fb6102c bars the delay cells from the ECO's slew and
+  setup repair, and `base_eco2` is that ECO run again.
+- `base_eco2`: three SE pins of FIFO entry gates at the far end of one scan enable net read 227.5 ps at FF against
+  227 ps. `make eco-swap` swaps the net's driver, `wire30310`, from `BUFx24_ASAP7_75t_R` to its SLVT twin.
 
 The margins are thin in three places:
 
-- Utilization is 53.99993% of the core against a limit of 54%, 0.04 um2 under it. The outline was sized for
-  54% at RTL freeze and the ECO stage's cells fill what was left, so a further ECO needs area back first.
-- The clock slew at TT is 55.9 ps against 60 ps, 4.1 ps under, behind a gate copy that the ECO stage did not
-  split. Leaf nets below the gates route on M2 to M4 as signal wire, and their wire sets the slew.
-- The main flow's tree leaves 15 flops over the clock slew limit at TT (72.1 ps), behind gate copies whose leaf
-  nets the detailed router lays up to twice their half-perimeter. Neither the placement nor the global route
-  estimate ranks two of the three gates near the top, so the flow cannot split them before detailed routing
-  within the area left (`runs/rel5.rst`). `make signoff` reads the miss from the flow's own extraction and sends
-  the variant to the ECO stage, which splits those gates, before its only sign-off. A build that stops after
-  the flow's own GDS is not signed off.
+- Setup at SS is +4.9 ps in func and capture, against 20.4 ps in release 1.0. Global placement spread the
+  cells further than before (`runs/rel6.rst`), and the worst path (`runs/rel6_paths.txt`) lies in the R2T
+  scheduler's search stage.
+- Hold at FF is +6.4 ps, the clock slew at TT 53.3 ps against 60 ps, and the insertion delay at SS
+  346.9 ps against 350 ps.
+- The main flow's tree leaves flops over the clock slew limit at TT (60.8 ps in `rel6`), behind gate copies whose
+  leaf nets the detailed router lays longer than their half-perimeter. `make signoff` reads the miss from the
+  flow's own extraction and sends the variant to the ECO stage, which splits those gates, before its only
+  sign-off. A build that stops after the flow's own GDS is not signed off.
 
 ## Targets and results
 
-Every figure is from variant `base_eco` of release run `rel5`, sign-off's and the own checks', except the three
-throughput rows, which the bench gives on the release RTL.
+Every figure is from variant `base_eco2_swap` of run `rel6`, sign-off's and the own checks'.
 
 | Item | Target | Measured | Source |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at every corner | **SIGNOFF PASS**, 28 checks passed, nothing pending | sign-off |
-| Setup at SS | 1111 ps, 30 ps uncertainty | +20.4 ps in func and capture, +5,443.7 ps in shift | sign-off |
-| Setup at TT and FF | met | +262.8 ps and +348.5 ps | sign-off |
-| Hold at SS, TT and FF | closed | +31.3, +18.4 and +5.9 ps | sign-off |
-| Slew and capacitance | 227 ps and the library's limits | 0 pins over, worst 216.5 ps at SS | sign-off |
-| Clock slew | 60 ps at TT | 55.9 ps, 0 of 15,204 flops over | sign-off |
-| Port skew | 55.6 ps in func | 17.2 ps at SS | sign-off |
-| Insertion delay | 350 ps | 335.1 ps at SS, 236.1 ps at FF (extracted) | `scripts/clock_report.tcl` |
-| Skew | 80 ps | 46.5 ps at SS, 33.3 ps at FF (extracted, with the 5% derate); sign-off's own figure is 42.1 ps | `scripts/clock_report.tcl` |
-| Hold buffers | under 10% of cell area | 4.32%, 6,512 buffers | `scripts/cell_mix.tcl` |
-| SLVT share | at most 28% of cells | 14.15% | `scripts/cell_mix.tcl` |
-| Outline | 1.6:1, 54% | die 298.08 x 186.30 um, 1.600:1, 55,532 um2; 53.99993% of the core | sign-off |
-| Cells | about 50,000 | 52,690 synthesized; 66,390 placed without fill and taps | sign-off |
-| Static IR | 3% per rail | 2.84% on VDD, 2.27% on VSS | sign-off |
-| DRC | no class beyond a stock block's | none, in 114 of 570 windows; a second draw (`--seed 2`) on the same layout of `rel4` passed in 114 more, about 180 distinct windows in all | sign-off |
-| LVS, equivalence, RTL comparison | pass | pass; 7 of 48,418 RTL compare points rest on random cycles | sign-off |
+| Sign-off | SIGNOFF PASS at every corner | **SIGNOFF PASS**, 28 checks passed | sign-off |
+| Setup at SS | 1111 ps, 30 ps uncertainty | +4.9 ps in func and capture, +5,505.0 ps in shift | sign-off |
+| Setup at TT and FF | met | +256.8 ps and +345.4 ps | sign-off |
+| Hold at SS, TT and FF | closed | +29.6, +19.1 and +6.4 ps | sign-off |
+| Slew and capacitance | 227 ps and the library's limits | 0 pins over, worst 216.3 ps at SS and 225.7 ps at FF | sign-off |
+| Clock slew | 60 ps at TT | 53.3 ps, 0 of 15,205 flops over | sign-off |
+| Port skew | 55.6 ps in func | 37.0 ps at SS | sign-off |
+| Insertion delay | 350 ps | 346.9 ps at SS, 245.4 ps at FF (extracted) | `scripts/clock_report.tcl` |
+| Skew | 80 ps | 65.4 ps at SS, 46.7 ps at FF (extracted, with the 5% derate); sign-off's own figure is 59.6 ps | `scripts/clock_report.tcl` |
+| Register spread, the plan's share of the skew | 30 ps | **not met**: 40.6 ps at SS, 25.6 ps at FF | `scripts/clock_report.tcl` |
+| Hold buffers | under 10% of cell area | 4.28%, 6,594 buffers | `scripts/cell_mix.tcl` |
+| SLVT share | at most 28% of cells | 13.71% | `scripts/cell_mix.tcl` |
+| Outline | 1.6:1, 54% | die 298.35 x 186.30 um, 1.601:1, 55,583 um2; **54.39%** of the core | sign-off, `scripts/cell_mix.tcl` |
+| Cells | about 50,000 | 52,500 synthesized; 67,497 placed without fill and taps | sign-off |
+| Static IR | 3% per rail | 2.29% on VDD, 2.27% on VSS | sign-off |
+| DRC | no class beyond a stock block's | none, in 114 of 570 windows | sign-off |
+| LVS, equivalence, RTL comparison | pass | pass; 7 of 48,421 RTL compare points rest on random cycles | sign-off |
 | Gate simulation | all bench runs | 24 of 24, the reset runs among them | sign-off |
-| Scan chains | every flop, pattern shifted through | 16 chains, 15,204 flops, pass | `scripts/scan_shift_sim.py` |
+| Scan chains | every flop, pattern shifted through | 16 chains, 15,205 flops, pass | `scripts/scan_shift_sim.py` |
 | Control outputs after reset | none unknown | none | `scripts/xcheck_sim.py` |
 | Payload throughput | 1000 beats per kcycle | 1000 writes | sign-off bench |
 | Header rate | 500 per kcycle | 500 | sign-off bench |
 | Throughput while tasks wait for R2T entries | 1000 beats and 500 headers per kcycle | **not met**: 970 writes and 485 headers in the worst 1000 cycles, 992 and 496 over the window, as grants take header slots | bench, grant workload |
 | Coverage, mutants | 90% lines and branches; mutant limits | 100% and 100%; passed | sign-off |
-| Power | | 121.6 mW in the workload at TT, 98.8 mW of it the SRAMs' assumed power | sign-off |
+| Power | | 122.9 mW in the workload at TT, 98.9 mW of it the SRAMs' assumed power | sign-off |
 
-`runs/signoff.csv` holds sign-off's recorded figures of `base_eco` in `rel5`. `runs/rel5_paths.txt` gives its
+`runs/signoff.csv` holds sign-off's recorded figures of `base_eco2_swap` in `rel6`. `runs/rel6_paths.txt` gives its
 worst setup and hold paths and its worst clock slew and slew pins, cut from sign-off's reports by
 `scripts/worst_paths.py`. `runs/tree_trials.rst` gives the clock tree trials behind the tree.
 
 ## Open items
 
-`signoff/pending` lists one miss, `throughput_grants`. While tasks wait for R2T entries, each grant of a freed entry
-takes a header slot, and the bench's grant workload of 200 tasks with 64-byte PDUs gets 970 writes and 485 headers in
-its worst 1000 cycles (the Data-Out engine interface, Throughput and latency). The RTL is frozen, so the miss stands.
+`signoff/pending` lists two misses of the project's own figures:
 
-What remains unchecked (`runs/rel5.rst`):
+- `utilization`: 54.39% of the core against 54%. Synthesis gave 30 um2 less than release 1.0's RTL, but global
+  placement converged where release 1.0's had reverted to a snapshot at 20% overflow, and the repair before the
+  tree buffered 463 nets. The die is already at the largest area that the specification allows (`runs/rel6.rst`).
+- `throughput_grants`: while tasks wait for R2T entries, each grant of a freed entry takes a header slot, and
+  the bench's grant workload of 200 tasks with 64-byte PDUs gets 970 writes and 485 headers in its worst 1,000
+  cycles (the Data-Out engine interface, Throughput and latency). Meeting it needs a change to the header
+  pipeline, which was not made.
 
-- The DRC deck ran on about 180 of the die's 570 windows over two draws. The SRAM views are typical only, so
-  their timing, power and clock loads are estimates.
-- The ECO stage adds hold buffers from an edit session that times the new leaf nets without wire. Timed
-  afterwards at FF on sign-off's parasitics, no path would miss hold without its buffer, but two would keep
-  under 5 ps (`runs/eco.rst`). They stay, and SS, TT and the other modes were not timed so.
+What remains unchecked or weak:
+
+- The DRC deck ran on 114 of the die's 570 windows. The SRAM views are typical only, so their timing, power and
+  clock loads are estimates.
+- The ECO stage adds hold buffers from an edit session that times the new leaf nets without wire (`runs/eco.rst`).
 - The Liberty views' margins are constants over each table, taken at the SDC's drive and loads.
+- The reference model of the bench takes a reissue to be valid only for R2Ts that existed when the gap was taken.
+  A probe on the present RTL found a legal case that it would reject: with 8 R2Ts outstanding, a resend that ends
+  recovery taken 1 to 4 edges after the gap header ends a sequence, R2TSN 8 is made and presented, and the gap's
+  marks then reissue it. No bench run reaches the case today.
+- The bench has no sequence that ends with F on DataSN 65,535, so a fault that leaves the expected DataSN's bit 16
+  set after such a PDU would pass.
 
 ## Documents
 
