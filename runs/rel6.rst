@@ -122,3 +122,76 @@ finishing steps and GDS into ``base_eco2_swap``::
 
 We stopped the sign-off of ``base_eco2`` once its electrical check had failed, and signed off ``base_eco2_swap``
 by hand with ``--record``. Its own checks and views ran beside the end of that sign-off.
+
+Sign-off of base_eco2_swap
+--------------------------
+
+::
+
+   PASS  electrical   19 of 19 items passed, 294 s
+   SIGNOFF PASS dataout_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+============================================  ===========================  ===========================
+Figure                                        ``rel5``, ``base_eco``       ``rel6``, ``base_eco2_swap``
+============================================  ===========================  ===========================
+Setup, func and capture at SS                 +20.4 ps                     +4.9 ps
+Setup at TT and FF                            +262.8 and +348.5 ps         +256.8 and +345.4 ps
+Setup in shift at SS                          +5,443.7 ps                  +5,505.0 ps
+Hold at SS, TT and FF                         +31.3, +18.4 and +5.9 ps     +29.6, +19.1 and +6.4 ps
+Worst slew, SS and FF                         216.5 ps at SS               216.3 and 225.7 ps
+Clock slew at TT                              55.9 ps                      53.3 ps
+Port skew at SS, sign-off's clock skew        17.2 and 42.1 ps             37.0 and 59.6 ps
+Static IR drop, VDD and VSS                   2.84% and 2.27%              2.29% and 2.27%
+Power in the workload, TT                     121.6 mW                     122.9 mW
+Cells placed, cell area                       66,390, 10,993.5 um2         67,497, 11,230.2 um2
+Wire length                                   1,017,448 um                 1,089,246 um
+Router violations, judged DRC markers         0, 0 in 114 of 570 windows   0, 0 in 114 of 570 windows
+============================================  ===========================  ===========================
+
+The worst setup path at SS runs from ``r2t_scheduler/request_task[9]`` to ``search_entry_length[5]``
+(``runs/rel6_paths.txt``). The power figure now comes from 4,000 cycles in the middle of the longer workload, so
+it is not measured over the same window as rel5's. The gate-level runs passed 24 of 24 with the longer workload.
+
+Own checks and views
+--------------------
+
+``make checks FLOW_VARIANT=base_eco2_swap`` on sign-off's parasitics failed two of its four scripts::
+
+   clock_report slow: register_spread         40.6 ps  limit  30.0  FAIL  flops from their mean of 322.1 ps
+   cell_mix: utilization_pct             54.39  limit <= 54.0  FAIL  cells, taps and macros over a core of 53507.6 um2
+
+The insertion delay is 346.9 ps at SS against 350 ps and the skew 65.4 ps against 80 ps, so the register spread
+misses only the plan's split of the skew. Hold buffers are 4.28% of the cell area (6,594) and SLVT cells 13.71%.
+The scan shift through all 16 chains and the unknowns after reset passed. Both misses stand in
+``signoff/pending``. ``make views`` passed. ``make views-compare`` was not run.
+
+Stage times
+~~~~~~~~~~~
+
+============================================  ============
+Stage                                         Time
+============================================  ============
+ECO stage into ``base_eco``, 12 threads       47 min 16 s
+Sign-off of ``base_eco``, ``-j 12``           31 min 21 s
+ECO stage into ``base_eco2``                  44 min 48 s
+Driver swap, finish and GDS                   about 6 min
+Sign-off of ``base_eco2_swap``                18 min 17 s
+Own checks                                    4 min 8 s
+Hand-off views                                10 min 6 s
+============================================  ============
+
+The ECO of ``base_eco2`` began while sign-off of ``base_eco`` ran, and checks and views ran beside the last
+sign-off. From the start of synthesis to the end of the views, ``rel6`` took 4 h 35 min.
+
+Unchecked
+---------
+
+- ``make views-compare`` and ``signoff run --release`` were not run. The release bars would fail on the rows of
+  ``signoff/pending``.
+- The DRC deck ran on 114 of the die's 570 windows.
+- The sign-off of ``base_eco2`` was stopped after its electrical check, so its other checks were not seen. Those
+  of ``base_eco``, which differs in two buffers, and of ``base_eco2_swap``, which differs in one cell's threshold
+  voltage, all passed.
+- The swap is a stage run by hand after ``make signoff``, with the driver named on the command line.
+- The growth at placement was traced to the end of global placement only in this scratch comparison. We did not
+  try to make placement stop at release 1.0's density again.

@@ -98,7 +98,7 @@ worst setup and hold paths and its worst clock slew and slew pins, cut from sign
 
 ## Open items
 
-`signoff/pending` lists two misses of the project's own figures:
+`signoff/pending` lists three misses of the project's own figures:
 
 - `utilization`: 54.39% of the core against 54%. Synthesis gave 30 um2 less than release 1.0's RTL, but global
   placement converged where release 1.0's had reverted to a snapshot at 20% overflow, and the repair before the
@@ -107,9 +107,12 @@ worst setup and hold paths and its worst clock slew and slew pins, cut from sign
   the bench's grant workload of 200 tasks with 64-byte PDUs gets 970 writes and 485 headers in its worst 1,000
   cycles (the Data-Out engine interface, Throughput and latency). Meeting it needs a change to the header
   pipeline, which was not made.
+- `register_spread`: 40.6 ps at SS against the plan's 30 ps, the share of the skew that the plan gives the flops.
+  The skew itself is 65.4 ps against the specification's 80 ps.
 
 What remains unchecked or weak:
 
+- `make views-compare` and the release bars were not run on `rel6`, and the driver swap is a stage run by hand.
 - The DRC deck ran on 114 of the die's 570 windows. The SRAM views are typical only, so their timing, power and
   clock loads are estimates.
 - The ECO stage adds hold buffers from an edit session that times the new leaf nets without wire (`runs/eco.rst`).
@@ -149,6 +152,7 @@ rumur (Debian package) for `make model`.
 | `make bank-crossings`, `make hold-report` | Nets that cross the context bank row at global route; hold buffers by what they feed |
 | `make views` | The hand-off views of a routed `FLOW_VARIANT` (below) |
 | `make eco`, `make eco-route` | The ECO stage on a routed `FLOW_VARIANT`, and its route rounds alone (`runs/eco.rst`) |
+| `make eco-swap` | Swaps the drivers named in `ECO_SWAP` for their SLVT twins on a routed `FLOW_VARIANT`, into `<variant>_swap`, with no wire change |
 | `make clock-screen` | The clock slew at TT of a routed `FLOW_VARIANT` on the flow's own extraction, by clock gate and buffer |
 | `make signoff` | The flow from a clean checkout to GDS and the clock screen, then `signoff --record`. Where the screen finds a flop over 60 ps of clock slew at TT, `make eco` on the flow's extraction into `base_eco` and sign-off of that alone; otherwise sign-off of `base`, and where that fails, `make eco` on its parasitics and sign-off again. Then `make checks` and `make views` on the variant signed off last; fails if any fails. Starts again from the last saved stage, and writes each stage's time to `build/stage_times.txt`. Hours on 15 cores, not in CI |
 | `make release` | `signoff run --release` on the variant that `make signoff` judged last |
