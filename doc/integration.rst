@@ -237,4 +237,4 @@ same setup and hold arcs and differ only in the clock-to-output arcs.
   constants over each table, taken at the SDC's input drive and output loads. At other slews and loads the
   derates' share changes a little, which the constant does not follow.
 
-The figures of the release run are in the record of that run.
+The views of run ``rel6`` and their comparison are described in its run record.
