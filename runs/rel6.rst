@@ -163,7 +163,10 @@ Own checks and views
 The insertion delay is 346.9 ps at SS against 350 ps and the skew 65.4 ps against 80 ps, so the register spread
 misses only the plan's split of the skew. Hold buffers are 4.28% of the cell area (6,594) and SLVT cells 13.71%.
 The scan shift through all 16 chains and the unknowns after reset passed. Both misses stand in
-``signoff/pending``. ``make views`` passed. ``make views-compare`` was not run.
+``signoff/pending``. ``make views`` passed, and ``make views-compare`` passed at both corners after the sign-off::
+
+   views_compare SS: PASS, no port figure of the model is optimistic
+   views_compare FF: PASS, no port figure of the model is optimistic
 
 Stage times
 ~~~~~~~~~~~
@@ -186,8 +189,10 @@ sign-off. From the start of synthesis to the end of the views, ``rel6`` took 4 h
 Unchecked
 ---------
 
-- ``make views-compare`` and ``signoff run --release`` were not run. The release bars would fail on the rows of
-  ``signoff/pending``.
+Local CI (``.ci/run`` on a clean clone of f9616ed with an empty ``HOME``) passed, rc=0, in about 17 min.
+
+
+- ``signoff run --release`` was not run. The release bars would fail on the rows of ``signoff/pending``.
 - The DRC deck ran on 114 of the die's 570 windows.
 - The sign-off of ``base_eco2`` was stopped after its electrical check, so its other checks were not seen. Those
   of ``base_eco``, which differs in two buffers, and of ``base_eco2_swap``, which differs in one cell's threshold

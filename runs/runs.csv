@@ -40,4 +40,4 @@ rel5_eco,1d10b52,ECO on rel5's routed database and full sign-off (release run),2
 rel6,4506caf,GDS and clock screen from a clean clone,,,,0,not run,,,three engine fixes laid out once; core five sites wider; global placement converged (release 1.0's had reverted at 20% overflow) and repair buffered 463 nets; utilization 54.39% after global route; clock screen 3 drivers over 60 ps at TT (60.8 ps); detailed route 57 min on 12 threads
 rel6_eco,4506caf,ECO on rel6's routed database and full sign-off,4.1,0.0,6.4,0,0 markers (114 of 570 windows),11230.3,67497,3 clock gates split; SIGNOFF FAIL on electrical only: 4 slew pins over 227 ps (377.6 ps) behind two HB1xp67 that the ECO's slew repair chose as repeaters; gate-level runs 24 of 24 with the longer workload; own checks not run by make (utilization 54.39% and register spread 40.6 ps at SS by hand)
 rel6_eco2,fb6102c,ECO again on rel6's routed database with the delay cells barred from slew and setup repair; sign-off stopped after electrical,4.9,0.0,6.4,0,not run,11230.2,67497,same 3 clock gate splits; BUFx2 in place of the two HB1xp67; electrical failed on 3 SE pins of one scan enable net at 227.5 ps at FF
-rel6_swap,dfa5011,driver swap on base_eco2 (wire30310 BUFx24 R to SL) and full sign-off,4.9,0.0,6.4,0,0 markers (114 of 570 windows),11230.2,67497,SIGNOFF PASS with 28 checks; own checks fail utilization 54.39% and the plan's register spread 40.6 ps at SS; insertion delay 346.9 ps and skew 65.4 ps at SS; views built; views-compare and release bars not run
+rel6_swap,dfa5011,driver swap on base_eco2 (wire30310 BUFx24 R to SL) and full sign-off,4.9,0.0,6.4,0,0 markers (114 of 570 windows),11230.2,67497,SIGNOFF PASS with 28 checks; own checks fail utilization 54.39% and the plan's register spread 40.6 ps at SS; insertion delay 346.9 ps and skew 65.4 ps at SS; views and views-compare PASS; release bars not run

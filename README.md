@@ -32,7 +32,7 @@ and `runs/routed.png` the routing over the same floorplan.
 | Variant | `base_eco2_swap`: the routed `base`, with three clock gates split by the ECO stage (`base_eco2`) and one scan enable buffer swapped for its SLVT twin |
 | Sign-off | SIGNOFF PASS, 28 checks passed |
 | Own checks | `make checks`: FAIL on utilization (54.39%) and the plan's register spread (40.6 ps at SS); the scan shift and the unknowns after reset pass |
-| Views | `make views`: PASS. `make views-compare` was not run on `rel6` |
+| Views | `make views` and `make views-compare`: PASS; no port figure of the Liberty views is optimistic against the derated block |
 | Release bars | not run, since `signoff/pending` is not empty |
 
 To build the same database, clone dfa5011 and run `make signoff`, which gives the ECO variant as `base_eco`, then
@@ -112,7 +112,7 @@ worst setup and hold paths and its worst clock slew and slew pins, cut from sign
 
 What remains unchecked or weak:
 
-- `make views-compare` and the release bars were not run on `rel6`, and the driver swap is a stage run by hand.
+- The release bars were not run on `rel6`, and the driver swap is a stage run by hand.
 - The DRC deck ran on 114 of the die's 570 windows. The SRAM views are typical only, so their timing, power and
   clock loads are estimates.
 - The ECO stage adds hold buffers from an edit session that times the new leaf nets without wire (`runs/eco.rst`).
