@@ -244,8 +244,9 @@ outstanding from the moment it is made until the sequence of its R2TSN ends.
   R2TSN + 1. A task that holds none starts at E with its current R2TSN.
 - Every burst is min(MaxBurstLength, EDTL - offset) bytes long.
 - A task that asks when no entry is free, or that still wants more after getting one, is marked waiting. Entries
-  that become free are granted to waiting tasks round robin by slot number, one entry per grant, and a task that
-  still wants more stays waiting. A setup never waits for an entry.
+  that become free are granted to waiting tasks round robin by slot number, one entry per grant. A grant clears
+  the task's mark, and the ask that the grant makes marks the task again when it still wants more. A setup never
+  waits for an entry.
 - When a sequence ends, its entry is rewritten as the task's next burst, or freed when the task wants no more. A
   rewritten entry counts as newly made. It becomes the task's newest entry and takes a new age.
 - A sequence end takes effect in the scheduler no later than 6 edges after the edge that samples the first write
@@ -264,8 +265,11 @@ the order in which the header pipeline handles the items that make or rewrite th
 order given under Requests that meet, and grants anywhere among them.
 
 A freed entry is never left unused while a task waits for one. Grants go out one at a time. While a task waits
-and an entry is free, they come at most 10 cycles apart, unless a new task or abort is offered on ``setup_`` or
-the header pipeline stalls, since both hold grants back.
+and an entry is free, they come at most 20 cycles apart, unless a new task or abort is offered on ``setup_`` or
+the header pipeline stalls, since both hold grants back. A task that waits alone sets this bound, because its
+next grant follows its ask through the header pipeline. In simulation of the RTL at ``R2T_DEPTH`` 32 and 16,
+that took 17 cycles from grant to grant while no headers arrived and 20 while headers took every other slot.
+Grants to different tasks come closer together.
 
 ``r2t_recovery`` is 0 on an entry's first presentation and 1 on every presentation caused by a mark. An entry
 marked before its first presentation is therefore presented once, with ``r2t_recovery`` = 0.
