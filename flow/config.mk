@@ -61,6 +61,10 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_post.tcl
 export SCAN_CHAINS = 16
 export PLACE_DENSITY = 0.50
+# Global placement stops at 18% overflow, just after its second timing-driven repair at 19%. Run to the
+# default 10%, it spread the cells 15% more wire after that repair, and the repair before the tree then
+# buffered 463 nets and left -7 ps at placement (run rel6). At 18% it buffered 10 nets and left +62 ps.
+export GLOBAL_PLACEMENT_ARGS = -overflow 0.18
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/global_connect.tcl
 
 # ROUTING LAYERS

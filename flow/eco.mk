@@ -19,6 +19,7 @@ ECO_HOLD_MARGIN ?= 5
 ECO_SLEW_MARGIN ?= 5
 ECO_CLOCK_SLEW ?= 60
 ECO_CLOCK_SLEW_MARGIN ?= 4
+ECO_SWAP_MARGIN ?= 2
 # Detailed routes started again after DRT-1231, each with one more net's wires removed
 ECO_ROUTE_ROUNDS ?= 10
 
@@ -107,7 +108,7 @@ eco-route:
 	rm -f $(ECO_RESULTS)/5_route.odb
 	round=$(ECO_ROUND); \
 	while :; do \
-	  $(ECO_LOCK) $(ECO_ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl \
+	  $(ECO_LOCK) $(ECO_ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl ECO_SWAP_MARGIN=$(ECO_SWAP_MARGIN) \
 	    > $(ECO_LOGS)/5_5_eco_route_$$round.log 2>&1; \
 	  grep -E '^ECO: ' $(ECO_LOGS)/5_5_eco_route_$$round.log; \
 	  if [ -f $(ECO_RESULTS)/5_route.odb ]; then break; fi; \
@@ -130,28 +131,3 @@ eco-route:
 eco-finish:
 	$(ECO_ORFS) do-finish
 	$(ECO_ORFS) do-gds
-
-# DRIVER SWAP
-# Swaps the drivers named in ECO_SWAP for their SLVT twins on the routed FLOW_VARIANT, into the
-# variant ECO_SWAP_VARIANT, and runs the flow's finishing steps and GDS there. No wire changes.
-#   make eco-swap FLOW_VARIANT=base_eco2 ECO_SWAP=wire30310
-ECO_SWAP ?=
-ECO_SWAP_VARIANT ?= $(FLOW_VARIANT)_swap
-ECO_SWAP_RESULTS = $(FLOW_WORK)/results/asap7/dataout_engine/$(ECO_SWAP_VARIANT)
-ECO_SWAP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
-	WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(ECO_SWAP_VARIANT) DONT_USE_CELLS='$(FLOW_DONT_USE_ROUTE)' \
-	NUM_CORES=$(ECO_THREADS)
-
-.PHONY: eco-swap
-
-eco-swap:
-	@test -n "$(ECO_SWAP)" || { echo "eco-swap: name the drivers in ECO_SWAP"; exit 1; }
-	mkdir -p $(ECO_SWAP_RESULTS) $(FLOW_WORK)/logs/asap7/dataout_engine/$(ECO_SWAP_VARIANT)
-	cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/scan_chains.txt $(ECO_SWAP_RESULTS)/
-	rm -f $(ECO_SWAP_RESULTS)/5_route.odb
-	$(ECO_SWAP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_swap.tcl RUN_LOG_NAME_STEM=5_6_eco_swap \
-	  ECO_ODB=$(FLOW_RESULTS)/6_final.odb ECO_SDC=$(FLOW_RESULTS)/6_final.sdc ECO_SWAP='$(ECO_SWAP)' > /dev/null
-	grep -E '^ECO: ' $(FLOW_WORK)/logs/asap7/dataout_engine/$(ECO_SWAP_VARIANT)/5_6_eco_swap.log
-	test -f $(ECO_SWAP_RESULTS)/5_route.odb
-	$(ECO_SWAP_ORFS) do-finish
-	$(ECO_SWAP_ORFS) do-gds

@@ -77,4 +77,5 @@ write_spef $spef
 read_spef -corner slow $spef
 read_spef -corner fast $spef
 report_state "after, platform extraction,"
+source $::env(FLOW_DIR)/eco_driver_swap.tcl
 close $report
