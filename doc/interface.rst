@@ -282,9 +282,11 @@ unchanged, and queues a recovery event with the task, tag, current R2TSN and E.
 
 - The recovery event makes the entry of that R2TSN, when the task still holds it, a recovery R2T from E to the
   end of its sequence (length B) with the same R2TSN, and marks it for reissue.
-- It also marks for reissue, unchanged, every presented entry of the task with a higher R2TSN, because their data
-  is dropped while the task recovers. It does so even when the entry of its own R2TSN no longer exists, for
-  example because a SNACK resend ended recovery and completed that sequence before the event was taken.
+- It also marks for reissue, unchanged, every entry of the task with a higher R2TSN that has been presented when
+  the R2T scheduler takes the event, because their data is dropped while the task recovers. It does so even when
+  the entry of its own R2TSN no longer exists, for example because a SNACK resend ended recovery and completed
+  that sequence before the event was taken. The entry that such a sequence end makes next can then be presented
+  and marked too, although it was made after the gap's header.
 - A recovery event is dropped only when its tag differs from the tag of the task's entries.
 - A task in recovery accepts only a PDU with offset = E and DataSN = 0. That PDU ends recovery and is then checked
   as in the table above. Every other PDU of the task is dropped with no new event, so a gap while the task recovers
@@ -507,7 +509,9 @@ SNACK and a gap event of the same task         Order free
 Gap event and a resend that ends recovery      Order free for the gap's own R2T. If the resend completes the
                                                sequence first, no recovery R2T is made. Otherwise one is made and
                                                its data is later dropped as a duplicate. Every later R2T of the
-                                               task that has been presented is reissued in either order
+                                               task that has been presented when the scheduler takes the event
+                                               is reissued, in either order, and so can be one made after the
+                                               gap's header
 SNACK or gap event and slot reuse              An event of an earlier use of the slot carries an older tag and is
                                                dropped, because each use takes the next tag
 Abort and ``place_last`` of the same task      The final write with ``place_last`` is placed, then

@@ -1019,7 +1019,7 @@ module dataout_engine_tb;
       last_progress = cycle;
       item = header_queue.pop_front();
       header_presented = 0;
-      verdict = model.header(item.h);
+      verdict = model.header(item.h, cycle);
       if (trace)
         note($sformatf("header task %0d ttt %h conn %h itt %h offset %0d length %0d datasn %0d final %0d: %s",
                        item.slot, item.h.ttt, item.h.conn, item.h.itt, item.h.offset, item.h.length, item.h.datasn,
@@ -2557,6 +2557,27 @@ module dataout_engine_tb;
     if (slot_reserved[12])
       task_hold[12] = 0;
     wait_idle();
+
+    // an unsolicited sequence of exactly 65,536 PDUs ends with F on DataSN 65,535
+    // The first R2T's sequence then starts at DataSN 0 on the context from the bank.
+    o = default_options();
+    o.conn = 16'h0041;
+    o.initial_r2t = 0;
+    o.first_burst = 2097152;
+    o.edtl = 2097152 + 64;
+    o.max_burst = 4096;
+    o.pdu_size = 32;
+    slot = start_task(o);
+    wait_setups();
+    if (!model.tasks[slot].unsolicited)
+      fail("bench: the task of 65,536 unsolicited PDUs found its hash set full");
+    wait_taken(slot, 65538);
+    wait_cycles(64);
+    if (model.expected.size() != 0)
+      fail($sformatf("the first R2T's sequence after unsolicited data that ended on DataSN 65,535 lost %0d of its writes",
+                     model.expected.size()));
+    wait_closed(slot);
+    expect_r2t(slot, 0, 0, 2097152, 64, 0);
     finish_run();
   endtask
 
@@ -2672,6 +2693,21 @@ module dataout_engine_tb;
     wait_closed(slot, 300000);
     expect_r2t(slot, 1, 0, 2097152, 32, 1);
     expect_r2t(slot, 2, 1, 2097152 + 32, 32, 0);
+
+    // a sequence of exactly 65,536 PDUs ends with F on DataSN 65,535
+    // The next sequence's R2T is already out, so its DataSN 0 follows two cycles later on the forwarded context.
+    o = default_options();
+    o.edtl = 2097152 + 64;
+    o.max_burst = 2097152;
+    o.max_outstanding = 2;
+    o.pdu_size = 32;
+    slot = start_task(o);
+    wait_taken(slot, 65538);
+    wait_cycles(64);
+    if (model.expected.size() != 0)
+      fail($sformatf("the sequence after one that ended on DataSN 65,535 lost %0d of its writes", model.expected.size()));
+    wait_closed(slot);
+    expect_r2t(slot, 1, 1, 2097152, 64, 0);
 
     // R2TSN to 1,023 with the smallest bursts
     o = default_options();
@@ -3225,6 +3261,9 @@ module dataout_engine_tb;
     int mark;
     int later;
     int recovery_before;
+    longint gap_edge;
+    int spacing;
+    int reached;
     action_e gap_actions[3] = '{ACT_BAD_DATASN, ACT_BAD_FINAL, ACT_LONG};
     longint gap_offsets[3] = '{1024, 1536, 3584};
     bring_up(4);
@@ -3510,6 +3549,57 @@ module dataout_engine_tb;
     wait_closed(11);
     if (find_r2t(5, mark, 0, 0) < 0 || find_r2t(5, mark, 1, 0) < 0 || recovery_r2ts_of(5) != recovery_before)
       fail("the SNACK for an R2T not yet presented changed the R2Ts of task 5");
+
+    // gap with 8 R2Ts outstanding, resend offered 0 to 10 cycles after the gap header is taken
+    // When the resend's sequence end reaches the scheduler ahead of the gap event, R2TSN 8 is made and
+    // presented before the event, which then reissues it with R2TSNs 1 to 7. The gap is in the middle of
+    // R2TSN 0, so a recovery R2T, when the event comes first, differs from the original.
+    snack_timer = 0;
+    reached = 0;
+    for (int delay = 0; delay <= 10; delay++) begin
+      o = default_options();
+      o.slot = 12;
+      o.edtl = 16 * 1024;
+      o.max_burst = 1024;
+      o.max_outstanding = 8;
+      o.pdu_size = 512;
+      o.hold = 1;
+      void'(start_task(o));
+      mark = r2t_log.size();
+      wait_r2t(12, mark, 7, 0);
+      void'(sends[12].pop_front());
+      count = headers_taken[12];
+      send_pdu(12, 0, 0, 0, 512, 0);
+      send_pdu(12, 0, 2, 512, 512, 1);
+      wait_taken(12, count + 2);
+      gap_edge = cycle;
+      header_block = 1;
+      send_pdu(12, 0, 0, 512, 512, 1);
+      repeat (delay)
+        step();
+      header_block = 0;
+      wait_taken(12, count + 3);
+      spacing = int'(cycle - gap_edge);
+      wait_quiet_r2t(100);
+      for (int sn = 1; sn <= 7; sn++)
+        if (find_r2t(12, mark, sn, 1) < 0)
+          fail($sformatf("resend %0d edges behind the gap header: R2TSN %0d was not reissued", spacing, sn));
+      if (find_r2t(12, mark, 8, 1) >= 0) begin
+        reached++;
+        note($sformatf("resend %0d edges behind the gap header: R2TSN 8 reissued", spacing));
+      end
+      else if (find_r2t(12, mark, 0, 1) >= 0) begin
+        note($sformatf("resend %0d edges behind the gap header: recovery R2T of R2TSN 0", spacing));
+      end
+      else begin
+        note($sformatf("resend %0d edges behind the gap header: no recovery R2T, R2TSN 8 not reissued", spacing));
+      end
+      task_hold[12] = 0;
+      wait_closed(12);
+    end
+    snack_timer = 1;
+    if (reached == 0)
+      fail("no resend spacing had R2TSN 8 presented ahead of the gap event, so the sweep missed its case");
     finish_run();
   endtask
 

@@ -10,6 +10,10 @@ package dataout_reference;
 
   localparam bit [31:0] UNSOLICITED_TTT = 32'hFFFF_FFFF;
 
+  // With the engine otherwise idle, the interface presents a recovery R2T within this many edges of its
+  // gap header, so the scheduler has taken the gap event by then.
+  localparam int RECOVERY_EDGES = 20;
+
   typedef struct {
     int        slot;
     bit [15:0] tag;
@@ -225,6 +229,8 @@ package dataout_reference;
     bit          unsolicited;
     bit          phase_free;
     bit          recovering;
+    longint      gap_edge;
+    int          gap_sn;
     int          hash_way;
     longint      expected_offset;
     longint      expected_datasn;
@@ -256,6 +262,8 @@ package dataout_reference;
       unsolicited = 0;
       phase_free = 0;
       recovering = 0;
+      gap_edge = -1;
+      gap_sn = 0;
       hash_way = -1;
       expected_offset = 0;
       expected_datasn = 0;
@@ -499,9 +507,9 @@ package dataout_reference;
     endfunction
 
     // HEADER CHANNEL
-    function verdict_e header(header_t h);
+    function verdict_e header(header_t h, longint cycle);
       verdict_e verdict;
-      verdict = judge(h);
+      verdict = judge(h, cycle);
       if (verdicts.exists(verdict))
         verdicts[verdict]++;
       else
@@ -523,7 +531,7 @@ package dataout_reference;
       return -1;
     endfunction
 
-    function verdict_e judge(header_t h);
+    function verdict_e judge(header_t h, longint cycle);
       task_record t;
       int slot;
       bit unsolicited;
@@ -561,7 +569,7 @@ package dataout_reference;
         accept(t, slot, h, unsolicited);
         return ACCEPTED;
       end
-      gap(t, slot, unsolicited);
+      gap(t, slot, unsolicited, cycle);
       return DROP_GAP;
     endfunction
 
@@ -626,7 +634,7 @@ package dataout_reference;
       end
     endfunction
 
-    function void gap(task_record t, int slot, bit unsolicited);
+    function void gap(task_record t, int slot, bit unsolicited, longint cycle);
       if (!recovery_enable)
         return;
       t.gaps++;
@@ -636,6 +644,8 @@ package dataout_reference;
         return;
       end
       t.recovering = 1;
+      t.gap_edge = cycle;
+      t.gap_sn = t.current_sn;
       t.expected_datasn = 0;
       foreach (t.bursts[sn]) begin
         burst_record b;
@@ -695,6 +705,9 @@ package dataout_reference;
             held = 1;
         if (b.has_recovery && longint'(offset) == b.recovery_offset && longint'(length) == b.recovery_length) begin
           b.owed_recovery = 0;
+          // Only the gap event writes a range other than the original, so the scheduler has taken it.
+          if (int'(sn) == t.gap_sn && (b.recovery_offset != b.orig_offset || b.recovery_length != b.orig_length))
+            t.gap_edge = -1;
         end
         // A SNACK taken before a later gap event reaches the entry reissues an older range.
         else if (!held) begin
@@ -726,9 +739,11 @@ package dataout_reference;
       if (t.open_bursts >= t.outstanding_limit)
         return $sformatf("new R2T for task %0d R2TSN %0d exceeds MaxOutstandingR2T %0d", slot, sn, t.outstanding_limit);
       b = new(longint'(offset), longint'(length));
-      // A gap event not yet processed marks every entry the task has presented by
-      // then, and a SNACK taken just before the entry appeared may have found it.
-      if (t.recovering)
+      // A gap event marks every entry of the task presented when the scheduler takes it. That includes one
+      // made after the gap header, while the task recovers or when a resend has already ended the sequence,
+      // until the gap's recovery R2T shows that the event has been taken. A SNACK taken just before the
+      // entry appeared may also have found it.
+      if (t.recovering || (t.gap_edge >= 0 && cycle - t.gap_edge <= RECOVERY_EDGES))
         b.allowed = 1;
       if (t.snacked.exists(int'(sn)) && cycle - t.snacked[int'(sn)] <= 16)
         b.allowed++;
