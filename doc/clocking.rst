@@ -3,7 +3,7 @@ Clocking
 
 ``dataout_engine`` has one clock, ``clk``, which enters at a pin on M7 at the north-east corner of the
 block. It runs at 1.111 ns in the functional and capture modes and at 10 ns in scan shift. The clock
-reaches 15,205 flops in run ``rel6``, the clock gates in front of the gated registers, and 18 SRAM clock pins:
+reaches 15,205 flops in run ``rel7``, the clock gates in front of the gated registers, and 18 SRAM clock pins:
 one on each of the eight context macros, the four hash ways and the two staging macros, and a read
 and a write clock on each of the two event queue macros.
 
@@ -124,29 +124,29 @@ Setting                           Value
 Results
 ~~~~~~~
 
-Variant ``base_eco2_swap`` of run ``rel6``, the routed tree after the ECO, on sign-off's extracted parasitics, late
+Variant ``base_eco`` of run ``rel7``, the routed tree after the ECO, on sign-off's extracted parasitics, late
 arrivals with the SDC's derates:
 
 ================================  ==============  ==============  ==============
 Figure                            SS              FF              Limit
 ================================  ==============  ==============  ==============
-Insertion delay                   346.9 ps        245.4 ps        350 ps
-Skew                              65.4 ps         46.7 ps         80 ps
-Register spread                   40.6 ps         25.6 ps         30 ps
-SRAM offset                       13.6 ps         11.7 ps         20 ps
-Clock slew at the flops, TT       53.3 ps                         60 ps
+Insertion delay                   348.4 ps        243.9 ps        350 ps
+Skew                              51.3 ps         37.9 ps         80 ps
+Register spread                   28.9 ps         21.4 ps         30 ps
+SRAM offset                       16.2 ps         14.8 ps         20 ps
+Clock slew at the flops, TT       54.5 ps                         60 ps
 ================================  ==============  ==============  ==============
 
-The register spread at SS misses the plan's 30 ps, while the skew meets the specification's 80 ps. The earliest
-flop arrives at 281.5 ps against the flops' mean of 322.1 ps. Sign-off passed the port skew (37.0 ps at SS) and
-gives a skew of 59.6 ps by its own measure. Before the ECO the clock slew at TT was 60.8 ps behind three gates.
-Their leaf nets route on M2 to M4 as signals, and the detailed router lays some of them much longer than their
-half-perimeter, so enlarging the gates did not serve (``runs/rel2.rst``). The ECO splits each gate whose flops see
-more than 56 ps at TT into two ``ICGx2`` over half the flops each (``runs/eco.rst``, ``runs/rel6.rst``).
+The flops arrive from 297.1 to 348.4 ps at SS around their mean of 319.5 ps, and the latest sets the register
+spread. Sign-off passed the port skew (17.4 ps at SS) and gives a skew of 47.7 ps by its own measure. Before the
+ECO the clock slew at TT was 61.2 ps behind one gate. The leaf nets of the gates route on M2 to M4 as signals,
+and the detailed router lays some of them much longer than their half-perimeter, so enlarging the gates did not
+serve (``runs/rel2.rst``). The ECO splits each gate whose flops see more than 56 ps at TT into two ``ICGx2`` over
+half the flops each (``runs/eco.rst``, ``runs/rel7.rst``).
 
-The SRAM clock pins arrive from 308.5 to 329.4 ps at SS, within 13.6 ps of the flops' mean of 322.1 ps. Against
-the flops that capture their read data, the staging pins are up to 15.3 ps early and the event queue pins up to
-12.6 ps late. Their buffers sit beside the pins, while the flops' leaf nets route on M2 to M4 as signals and do not
+The SRAM clock pins arrive from 303.3 to 325.5 ps at SS, within 16.2 ps of the flops' mean. Against the flops
+that capture their read data, the staging pins are up to 12.5 ps early and the event queue pins up to 4.9 ps
+early. Their buffers sit beside the pins, while the flops' leaf nets route on M2 to M4 as signals and do not
 follow the placement estimate by which the buffers' tree nets were chosen.
 
 With the tree's nets on M5 to M7, as in earlier runs, the M6 and M7 wire values read low against extraction.

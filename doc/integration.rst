@@ -6,7 +6,7 @@ active-low reset, ``rst_n``. These notes are for the chip team that places its f
 port. What is seen at the ports is specified in the Data-Out engine interface, and the floorplan and budgets are
 derived in the Data-Out engine design specification.
 
-Measured figures come from variant ``base_eco2_swap`` of run ``rel6``, the routed run with its ECO (``runs/rel6.rst``).
+Measured figures come from variant ``base_eco`` of run ``rel7``, the routed run with its ECO (``runs/rel7.rst``).
 
 Outline
 -------
@@ -17,7 +17,7 @@ die edge to the core.
 ==================  ========================  ========================
 Outline             Die (um)                  Core (um)
 ==================  ========================  ========================
-``rel6``            298.35 x 186.30           294.03 x 181.98
+``rel7``            298.35 x 186.30           294.03 x 181.98
 ==================  ========================  ========================
 
 The die is 55,583 um2 at a width to height ratio of 1.601.
@@ -52,7 +52,7 @@ The 431 ``rx_`` pins lie on the west edge above the context banks, whose top is 
 put ``rx_data`` beside the bank row, and its nets ran east over the banks, where no repeater can stand, and
 broke the slew limit.
 
-Pin positions of run ``rel6``:
+Pin positions of run ``rel7``:
 
 ==================  ==========================  ==========
 Ports               Position (um)               Layers
@@ -83,8 +83,8 @@ it:
 ===========================================  ===========  ===========
 Insertion delay from the ``clk`` pin         SS           FF
 ===========================================  ===========  ===========
-Latest sink, extracted                       335.1 ps     236.1 ps
-Mean at the port registers, sign-off         287.5 ps     202.4 ps
+Latest sink, extracted                       348.4 ps     243.9 ps
+Mean at the port registers, sign-off         295.1 ps     206.0 ps
 ===========================================  ===========  ===========
 
 ``scripts/clock_report.tcl`` measures the latest sink on sign-off's extracted parasitics, as a late arrival with
@@ -133,7 +133,7 @@ Power
 
 The block has two supply nets, ``VDD`` and ``VSS``, and its supply pins are the vertical M9 straps of its mesh
 (``flow/pdn.tcl``): 1.6 um wide, one ``VDD`` and one ``VSS`` strap in every 10.8 um, 5.4 um apart. In run
-``rel6`` each net has 27 straps, ``VSS`` centred at x = 4.86 um and every 10.8 um after, ``VDD`` at x = 10.26 um
+``rel7`` each net has 27 straps, ``VSS`` centred at x = 4.86 um and every 10.8 um after, ``VDD`` at x = 10.26 um
 and every 10.8 um after, from y = 2.15 to 184.15 um. Inside the block, via stacks join the straps to the M1 and M2
 follow-pin rails. Over the macros, horizontal M8 straps 1.6 um wide at the same 10.8 um pitch, 94 of ``VDD`` and
 96 of ``VSS``, join the M9 straps to the M5 straps on the macros' M4 supply pins.
@@ -145,12 +145,12 @@ strap is fed in sign-off's drop analysis, so the chip should reach all of them.
 ========================================  ======================================================
 Power figure                              Value
 ========================================  ======================================================
-Power in the workload, run ``rel6``       122.9 mW at TT in func, of which 98.9 mW is counted
+Power in the workload, run ``rel7``       121.9 mW at TT in func, of which 98.9 mW is counted
                                           for the macros (estimate)
 Macro power assumed, per macro            4 mW for ``fakeram_256x128`` and ``fakeram7_64x256``,
                                           2 mW for ``fakeram_256x64`` and ``fakeregfile_128x64``,
                                           52 mW for the 16 macros
-Static IR drop, run ``rel6``              2.29% on ``VDD`` and 2.27% on ``VSS`` (estimate),
+Static IR drop, run ``rel7``              2.29% on ``VDD`` and 2.27% on ``VSS`` (estimate),
                                           worst on both at the event queue macro
                                           ``recovery/queue_low``, against 3% per rail
 ========================================  ======================================================
@@ -185,7 +185,7 @@ Scan
 The flow swaps every flop for an ``SDFH`` scan flop and stitches 16 chains, chain i from ``scan_in[i]`` to
 ``scan_out[i]``. ``flow/scan_stitch.tcl`` writes the order of every chain to ``scan_chains.txt`` with the placement
 results of the run: a line ``chain i scan_in[i] scan_out[i] length`` for each chain, followed by its flops one a
-line, from ``scan_in`` to ``scan_out``. In run ``rel6`` the chains held 15,205 flops, 950 in each of 11 chains and
+line, from ``scan_in`` to ``scan_out``. In run ``rel7`` the chains held 15,205 flops, 950 in each of 11 chains and
 951 in the other 5. The SRAM macros are not on the chains.
 
 - ``SDFH`` has only the inverted output ``QN``, so every flop of a chain inverts the data it passes on. The test
@@ -195,8 +195,8 @@ line, from ``scan_in`` to ``scan_out``. In run ``rel6`` the chains held 15,205 f
   1.111 ns, with ``scan_en`` low.
 - Sign-off holds ``scan_en`` at 1 in shift and at 0 in func and capture, so no change of ``scan_en`` is timed
   there. The flow times it as an input at the functional period with no delay outside
-  (``flow/scan_enable.tcl``), so that its tree is buffered and the shift paths get hold repair. In run ``rel6``
-  the tree reaches 16,527 pins, 15,205 scan flops and 1,322 clock gates. The chip's test controller changes
+  (``flow/scan_enable.tcl``), so that its tree is buffered and the shift paths get hold repair. In run ``rel7``
+  the tree reaches 16,506 pins, 15,205 scan flops and 1,301 clock gates. The chip's test controller changes
   ``scan_en`` at the shift pace, within the 40% budget above.
 - In the netlist, ``rst_n`` acts only while ``scan_en`` is low. While ``scan_en`` is high every flop takes its scan
   input, so ``rst_n`` has no effect. The RTL has no shift path, and in it ``rst_n`` acts whatever ``scan_en`` is.
@@ -237,4 +237,4 @@ same setup and hold arcs and differ only in the clock-to-output arcs.
   constants over each table, taken at the SDC's input drive and output loads. At other slews and loads the
   derates' share changes a little, which the constant does not follow.
 
-The views of run ``rel6`` and their comparison are described in its run record.
+The views of run ``rel7`` and their comparison are described in its run record.

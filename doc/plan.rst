@@ -434,5 +434,5 @@ Figure                                       Value
 Cells at ``R2T_DEPTH`` = 32 (N)              52,500 synthesized, run ``rel6``
 Depth nearest 50,000 cells                   27 (N - 5 x 490, about 50,050 cells)
 Chosen ``R2T_DEPTH``                         32
-SLVT share of placed cells                   13.71%, run ``rel6``
+SLVT share of placed cells                   13.90%, run ``rel7``
 ===========================================  ==============================================

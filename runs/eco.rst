@@ -235,6 +235,26 @@ sign-off's ``TT.spef`` (above), and an edit session on the flow's SPEF into a sc
 A variant that the screen passes goes to sign-off as before, and where sign-off fails, the stage repairs it on
 sign-off's own parasitics. The route takes ``ECO_ROUTE_THREADS``, which follows ``ROUTE_THREADS`` (8).
 
+Driver swaps after the route
+----------------------------
+
+The stage's slew repair sees a rerouted net only as an estimate. In run ``rel6`` a scan enable net of 60 SE
+pins, driven by ``wire30310`` (``BUFx24_ASAP7_75t_R``), read 227.5 ps at FF in sign-off after the ECO route,
+and the route's own extraction had read it at 227.2 to 227.5 ps. The route session now ends with
+``flow/eco_driver_swap.tcl``. Every driver of a pin over the limit less ``ECO_SWAP_MARGIN`` (2 ps) takes its SLVT
+twin, which shares the footprint and pins, so no wire changes, and the database is written again.
+
+We ran the same file on ``base_eco2`` of ``rel6``, its routed database and its route's extraction, outside the
+stage::
+
+   ECO: before, max slew violations 3
+   ECO: driver wire30310 BUFx24_ASAP7_75t_R to BUFx24_ASAP7_75t_SL, for a pin at 227.5 ps
+   ECO: drivers swapped 1, for pins over 225.0 ps
+   ECO: after driver swaps, max slew violations 0
+
+It took 8 s and chose the driver that the by-hand swap of ``rel6`` had taken. Setup and hold slack were the same
+before and after, at +4.87 and +6.44 ps. A driver with no SLVT twin of its footprint is reported and kept.
+
 Time and memory
 ---------------
 

@@ -41,3 +41,6 @@ rel6,4506caf,GDS and clock screen from a clean clone,,,,0,not run,,,three engine
 rel6_eco,4506caf,ECO on rel6's routed database and full sign-off,4.1,0.0,6.4,0,0 markers (114 of 570 windows),11230.3,67497,3 clock gates split; SIGNOFF FAIL on electrical only: 4 slew pins over 227 ps (377.6 ps) behind two HB1xp67 that the ECO's slew repair chose as repeaters; gate-level runs 24 of 24 with the longer workload; own checks not run by make (utilization 54.39% and register spread 40.6 ps at SS by hand)
 rel6_eco2,fb6102c,ECO again on rel6's routed database with the delay cells barred from slew and setup repair; sign-off stopped after electrical,4.9,0.0,6.4,0,not run,11230.2,67497,same 3 clock gate splits; BUFx2 in place of the two HB1xp67; electrical failed on 3 SE pins of one scan enable net at 227.5 ps at FF
 rel6_swap,dfa5011,driver swap on base_eco2 (wire30310 BUFx24 R to SL) and full sign-off,4.9,0.0,6.4,0,0 markers (114 of 570 windows),11230.2,67497,SIGNOFF PASS with 28 checks; own checks fail utilization 54.39% and the plan's register spread 40.6 ps at SS; insertion delay 346.9 ps and skew 65.4 ps at SS; views and views-compare PASS; release bars not run
+rel7_trials,71b50a4,placement trials from rel6's floorplan (scratch variants),,,,,not run,,,overflow 0.2: 1704 buffers in 751 nets before the tree and -6.1 ps; PLACE_DENSITY 0.56: 905 in 442 and +41.6 ps; overflow 0.18: 14 in 10 and +61.9 ps with 27622 um2 placed
+rel7,88f14ff,GDS and clock screen from a clean clone,,,,0,not run,11000.6,66485,global placement stopped at 18% overflow; 14 buffers before the tree; utilization 53.96% after global route; clock screen 1 driver over 60 ps at TT (61.2 ps); detailed route 47 min on 12 threads
+rel7_eco,88f14ff (bench 38b38ee),ECO on rel7's routed database and full sign-off,7.0,0.0,5.8,0,0 markers (114 of 570 windows),11001.3,66492,1 clock gate split; no driver swap needed; SIGNOFF PASS with 28 checks; make checks PASS (utilization 53.96%; register spread 28.9 ps at SS); 2 h 46 min from synthesis to the last view

@@ -7,19 +7,18 @@ recovery R2Ts and reissued R2Ts to the transmit PDU builder. It is one flat bloc
 about 50,000 standard cells and 16 SRAM macros, full scan and clock gating, and its clock enters at the
 north-east corner.
 
-**Status: not signed off.** Run `rel6` lays out commit 4506caf, which mends three engine faults of release 1.0:
-the expected DataSN wrapped after 65,536 PDUs, an aborted task's R2T could appear after `setup_abort_done`, and a
-grant to a completed task lost an R2T entry until reset. Sign-off of its final variant `base_eco2_swap` gave
-SIGNOFF PASS in func, shift and capture at SS, TT and FF. Three of the project's own figures miss and stand in `signoff/pending`: utilization is 54.39% of
-the core against the specification's 54%, throughput falls to 970 beats and 485 headers per 1,000 cycles while
-tasks wait for R2T entries, and the register spread of the clock tree is 40.6 ps against the plan's 30 ps.
-Release 1.0 (commit 1d10b52, run `rel5`) is the last build that passed with nothing pending, and it carries the
-three faults.
+**Status: signed off by the sign-off command, with one target of the specification missed.** Run `rel7` lays
+out commit 88f14ff, the engine of `rel6` (which mended three faults of release 1.0) with global placement stopped
+at 18% overflow. Sign-off of its ECO variant `base_eco` gave SIGNOFF PASS in func, shift and capture at SS, TT and
+FF, and the project's own checks pass. One row stands in `signoff/pending`: while tasks wait for R2T entries,
+throughput falls to 970 beats and 485 headers in the worst 1,000 cycles of the bench's grant workload, against
+the specification's 1,000 and 500. Release 1.0 (commit 1d10b52, run `rel5`) is the last build that passed with
+nothing pending, and it carries the three faults.
 
 <img src="runs/placed.png" width="450" alt="placement by unit">
 
-Placement of run `rel6` by unit, with the 16 SRAM macros outlined and named, drawn from the final database of
-`base_eco2_swap` by `make pictures`. The context banks lie along the south edge, staging in the south-east corner, the
+Placement of run `rel7` by unit, with the 16 SRAM macros outlined and named, drawn from the final database of
+`base_eco` by `make pictures`. The context banks lie along the south edge, staging in the south-east corner, the
 hash ways in the north-west and the event queue in the north centre. `runs/clock_tree.png` shows the clock tree
 and `runs/routed.png` the routing over the same floorplan.
 
@@ -27,59 +26,50 @@ and `runs/routed.png` the routing over the same floorplan.
 
 | Item | Value |
 |---|---|
-| Commit | 4506caf for the RTL, the flow and the first ECO; fb6102c for the ECO stage as run; dfa5011 for the driver swap. The commits after dfa5011 change documents and records |
-| Run | `rel6` (`runs/rel6.rst`): `make signoff` in a fresh clone of 4506caf with `build/` empty, then at fb6102c `make signoff ECO_VARIANT=base_eco2 SIGNOFF_ECO_OUT=build/signoff/dataout_engine_eco2`, then at dfa5011 `make eco-swap FLOW_VARIANT=base_eco2 ECO_SWAP=wire30310` and sign-off of `base_eco2_swap` |
-| Variant | `base_eco2_swap`: the routed `base`, with three clock gates split by the ECO stage (`base_eco2`) and one scan enable buffer swapped for its SLVT twin |
+| Commit | 88f14ff for the RTL, the flow and the ECO stage; 38b38ee for the bench that sign-off ran. The commits after 38b38ee change documents and records |
+| Run | `rel7` (`runs/rel7.rst`): `make signoff` in a fresh clone of 88f14ff with `build/` empty, with 38b38ee pulled into the clone during the detailed route |
+| Variant | `base_eco`: the routed `base`, with one clock gate split by the ECO stage |
 | Sign-off | SIGNOFF PASS, 28 checks passed |
-| Own checks | `make checks`: FAIL on utilization (54.39%) and the plan's register spread (40.6 ps at SS); the scan shift and the unknowns after reset pass |
+| Own checks | `make checks`: PASS |
 | Views | `make views` and `make views-compare`: PASS; no port figure of the Liberty views is optimistic against the derated block |
 | Release bars | not run, since `signoff/pending` is not empty |
 
-To build the same database, clone dfa5011 and run `make signoff`, which gives the ECO variant as `base_eco`, then
-`make eco-swap FLOW_VARIANT=base_eco ECO_SWAP=wire30310` and `signoff run signoff/dataout_engine.toml -D
-variant=base_eco_swap`. The swap is not yet a stage of `make signoff`. A stopped `make signoff` starts again from
-the last result that it saved. On this machine's 15 cores `rel6` took 4 h 35 min from synthesis to the last view, with two ECO rounds, the swap and three sign-offs, stage by stage in `runs/rel6.rst`.
-
-Two sign-offs of `rel6` failed on slew alone, each mended by a scripted ECO on the routed database:
-
-- `base_eco` (commit 4506caf): the ECO's slew repair put the delay cell HB1xp67 on two new scan enable nets,
-  which then drove their routed wire at 378 ps at SS. Commit fb6102c bars the delay cells from the ECO's slew and
-  setup repair, and `base_eco2` is that ECO run again.
-- `base_eco2`: three SE pins of FIFO entry gates at the far end of one scan enable net read 227.5 ps at FF against
-  227 ps. `make eco-swap` swaps the net's driver, `wire30310`, from `BUFx24_ASAP7_75t_R` to its SLVT twin.
+To build the same database, clone 38b38ee or later and run `make signoff`. A stopped `make signoff` starts again
+from the last result that it saved. On this machine's 15 cores `rel7` took 2 h 46 min from synthesis to the last
+view, stage by stage in `runs/rel7.rst`.
 
 The margins are thin in three places:
 
-- Setup at SS is +4.9 ps in func and capture, against 20.4 ps in release 1.0. Global placement spread the
-  cells further than before (`runs/rel6.rst`), and the worst path (`runs/rel6_paths.txt`) lies in the R2T
-  scheduler's search stage.
-- Hold at FF is +6.4 ps, the clock slew at TT 53.3 ps against 60 ps, and the insertion delay at SS
-  346.9 ps against 350 ps.
-- The main flow's tree leaves flops over the clock slew limit at TT (60.8 ps in `rel6`), behind gate copies whose
+- Setup at SS is +7.0 ps in func and capture, against 20.4 ps in release 1.0. The worst path
+  (`runs/rel7_paths.txt`) runs through the S5 context choice of `seq_check`. The flow repairs setup to a margin of
+  5 ps in the ECO stage.
+- Hold at FF is +5.8 ps, the clock slew at TT 54.5 ps against 60 ps, and the insertion delay at SS 348.4 ps
+  against 350 ps.
+- The main flow's tree leaves flops over the clock slew limit at TT (61.2 ps in `rel7`), behind gate copies whose
   leaf nets the detailed router lays longer than their half-perimeter. `make signoff` reads the miss from the
   flow's own extraction and sends the variant to the ECO stage, which splits those gates, before its only
   sign-off. A build that stops after the flow's own GDS is not signed off.
 
 ## Targets and results
 
-Every figure is from variant `base_eco2_swap` of run `rel6`, sign-off's and the own checks'.
+Every figure is from variant `base_eco` of run `rel7`, sign-off's and the own checks'.
 
 | Item | Target | Measured | Source |
 |---|---|---|---|
 | Sign-off | SIGNOFF PASS at every corner | **SIGNOFF PASS**, 28 checks passed | sign-off |
-| Setup at SS | 1111 ps, 30 ps uncertainty | +4.9 ps in func and capture, +5,505.0 ps in shift | sign-off |
-| Setup at TT and FF | met | +256.8 ps and +345.4 ps | sign-off |
-| Hold at SS, TT and FF | closed | +29.6, +19.1 and +6.4 ps | sign-off |
-| Slew and capacitance | 227 ps and the library's limits | 0 pins over, worst 216.3 ps at SS and 225.7 ps at FF | sign-off |
-| Clock slew | 60 ps at TT | 53.3 ps, 0 of 15,205 flops over | sign-off |
-| Port skew | 55.6 ps in func | 37.0 ps at SS | sign-off |
-| Insertion delay | 350 ps | 346.9 ps at SS, 245.4 ps at FF (extracted) | `scripts/clock_report.tcl` |
-| Skew | 80 ps | 65.4 ps at SS, 46.7 ps at FF (extracted, with the 5% derate); sign-off's own figure is 59.6 ps | `scripts/clock_report.tcl` |
-| Register spread, the plan's share of the skew | 30 ps | **not met**: 40.6 ps at SS, 25.6 ps at FF | `scripts/clock_report.tcl` |
-| Hold buffers | under 10% of cell area | 4.28%, 6,594 buffers | `scripts/cell_mix.tcl` |
-| SLVT share | at most 28% of cells | 13.71% | `scripts/cell_mix.tcl` |
-| Outline | 1.6:1, 54% | die 298.35 x 186.30 um, 1.601:1, 55,583 um2; **54.39%** of the core | sign-off, `scripts/cell_mix.tcl` |
-| Cells | about 50,000 | 52,500 synthesized; 67,497 placed without fill and taps | sign-off |
+| Setup at SS | 1111 ps, 30 ps uncertainty | +7.0 ps in func and capture, +5,491.3 ps in shift | sign-off |
+| Setup at TT and FF | met | +280.4 ps and +345.8 ps | sign-off |
+| Hold at SS, TT and FF | closed | +29.3, +18.6 and +5.8 ps | sign-off |
+| Slew and capacitance | 227 ps and the library's limits | 0 pins over, worst 214.8 ps at SS and 207.9 ps at FF | sign-off |
+| Clock slew | 60 ps at TT | 54.5 ps, 0 of 15,205 flops over | sign-off |
+| Port skew | 55.6 ps in func | 17.4 ps at SS | sign-off |
+| Insertion delay | 350 ps | 348.4 ps at SS, 243.9 ps at FF (extracted) | `scripts/clock_report.tcl` |
+| Skew | 80 ps | 51.3 ps at SS, 37.9 ps at FF (extracted, with the 5% derate); sign-off's own figure is 47.7 ps | `scripts/clock_report.tcl` |
+| Register spread, the plan's share of the skew | 30 ps | 28.9 ps at SS, 21.4 ps at FF | `scripts/clock_report.tcl` |
+| Hold buffers | under 10% of cell area | 4.40%, 6,639 buffers | `scripts/cell_mix.tcl` |
+| SLVT share | at most 28% of cells | 13.90% | `scripts/cell_mix.tcl` |
+| Outline | 1.6:1, 54% | die 298.35 x 186.30 um, 1.601:1, 55,583 um2; 53.96% of the core | sign-off, `scripts/cell_mix.tcl` |
+| Cells | about 50,000 | 52,500 synthesized; 66,492 placed without fill and taps | sign-off |
 | Static IR | 3% per rail | 2.29% on VDD, 2.27% on VSS | sign-off |
 | DRC | no class beyond a stock block's | none, in 114 of 570 windows | sign-off |
 | LVS, equivalence, RTL comparison | pass | pass; 7 of 48,421 RTL compare points rest on random cycles | sign-off |
@@ -90,29 +80,25 @@ Every figure is from variant `base_eco2_swap` of run `rel6`, sign-off's and the 
 | Header rate | 500 per kcycle | 500 | sign-off bench |
 | Throughput while tasks wait for R2T entries | 1000 beats and 500 headers per kcycle | **not met**: 970 writes and 485 headers in the worst 1000 cycles, 992 and 496 over the window, as grants take header slots | bench, grant workload |
 | Coverage, mutants | 90% lines and branches; mutant limits | 100% and 100%; passed | sign-off |
-| Power | | 122.9 mW in the workload at TT, 98.9 mW of it the SRAMs' assumed power | sign-off |
+| Power | | 121.9 mW in the workload at TT, 98.9 mW of it the SRAMs' assumed power | sign-off |
 
-`runs/signoff.csv` holds sign-off's recorded figures of `base_eco2_swap` in `rel6`. `runs/rel6_paths.txt` gives its
+`runs/signoff.csv` holds sign-off's recorded figures of `base_eco` in `rel7`. `runs/rel7_paths.txt` gives its
 worst setup and hold paths and its worst clock slew and slew pins, cut from sign-off's reports by
 `scripts/worst_paths.py`. `runs/tree_trials.rst` gives the clock tree trials behind the tree.
 
 ## Open items
 
-`signoff/pending` lists three misses of the project's own figures:
+`signoff/pending` lists one miss:
 
-- `utilization`: 54.39% of the core against 54%. Synthesis gave 30 um2 less than release 1.0's RTL, but global
-  placement converged where release 1.0's had reverted to a snapshot at 20% overflow, and the repair before the
-  tree buffered 463 nets. The die is already at the largest area that the specification allows (`runs/rel6.rst`).
 - `throughput_grants`: while tasks wait for R2T entries, each grant of a freed entry takes a header slot, and
   the bench's grant workload of 200 tasks with 64-byte PDUs gets 970 writes and 485 headers in its worst 1,000
   cycles (the Data-Out engine interface, Throughput and latency). Meeting it needs a change to the header
   pipeline, which was not made.
-- `register_spread`: 40.6 ps at SS against the plan's 30 ps, the share of the skew that the plan gives the flops.
-  The skew itself is 65.4 ps against the specification's 80 ps.
 
 What remains unchecked or weak:
 
-- The release bars were not run on `rel6`, and the driver swap is a stage run by hand.
+- The release bars were not run on `rel7`. The ECO's driver swap was tested on `rel6`'s database only, since
+  `rel7` needed none.
 - The DRC deck ran on 114 of the die's 570 windows. The SRAM views are typical only, so their timing, power and
   clock loads are estimates.
 - The ECO stage adds hold buffers from an edit session that times the new leaf nets without wire (`runs/eco.rst`).
@@ -153,8 +139,7 @@ rumur (Debian package) for `make model`.
 | `make checks` | The project's own measurements on the final results of `FLOW_VARIANT` |
 | `make bank-crossings`, `make hold-report` | Nets that cross the context bank row at global route; hold buffers by what they feed |
 | `make views` | The hand-off views of a routed `FLOW_VARIANT` (below) |
-| `make eco`, `make eco-route` | The ECO stage on a routed `FLOW_VARIANT`, and its route rounds alone (`runs/eco.rst`) |
-| `make eco-swap` | Swaps the drivers named in `ECO_SWAP` for their SLVT twins on a routed `FLOW_VARIANT`, into `<variant>_swap`, with no wire change |
+| `make eco`, `make eco-route` | The ECO stage on a routed `FLOW_VARIANT`, and its route rounds alone, which end by swapping the driver of any pin within 2 ps of the slew limit for its SLVT twin (`runs/eco.rst`) |
 | `make clock-screen` | The clock slew at TT of a routed `FLOW_VARIANT` on the flow's own extraction, by clock gate and buffer |
 | `make signoff` | The flow from a clean checkout to GDS and the clock screen, then `signoff --record`. Where the screen finds a flop over 60 ps of clock slew at TT, `make eco` on the flow's extraction into `base_eco` and sign-off of that alone; otherwise sign-off of `base`, and where that fails, `make eco` on its parasitics and sign-off again. Then `make checks` and `make views` on the variant signed off last; fails if any fails. Starts again from the last saved stage, and writes each stage's time to `build/stage_times.txt`. Hours on 15 cores, not in CI |
 | `make release` | `signoff run --release` on the variant that `make signoff` judged last |
