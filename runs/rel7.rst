@@ -136,7 +136,11 @@ insertion delay is 1.6 ps under its limit at SS.
 Views
 -----
 
-``make views`` ran inside ``make signoff`` on sign-off's parasitics and passed.
+``make views`` ran inside ``make signoff`` on sign-off's parasitics and passed. ``make views-compare``, run after
+it on the same parasitics, passed at both corners::
+
+   views_compare SS: PASS, no port figure of the model is optimistic
+   views_compare FF: PASS, no port figure of the model is optimistic
 
 Stage times
 ~~~~~~~~~~~
@@ -155,6 +159,10 @@ with its two ECO rounds, the swap and three sign-offs.
 
 Unchecked
 ---------
+
+Local CI (``.ci/run`` on a clean clone of adae1f0 with an empty ``HOME``) passed, rc=0, in 11 min 8 s. The
+commits after it change documents only.
+
 
 - ``signoff run --release`` was not run. The release bars would fail on the row of ``signoff/pending``.
 - The DRC deck ran on 114 of the die's 570 windows.

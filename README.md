@@ -103,14 +103,11 @@ What remains unchecked or weak:
   clock loads are estimates.
 - The ECO stage adds hold buffers from an edit session that times the new leaf nets without wire (`runs/eco.rst`).
 - The Liberty views' margins are constants over each table, taken at the SDC's drive and loads.
-- A gap event may reissue an R2T made after its gap header, when a resend ends the sequence first.
-  `+test=recovery` reaches this by sweeping the resend 2 to 11 edges behind the gap header, and the reference
-  model allows such a reissue within 20 edges of the header, the interface's bound for a recovery R2T with the
-  engine otherwise idle. The interface states no bound under load, so the model could reject a legal late event
-  there, and a model that accepted any reissue would still pass every bench run and the mutant draw.
-- `+test=bursts` and `+test=unsolicited` each end a sequence of exactly 65,536 PDUs with F on DataSN 65,535, and
-  the next sequence must be accepted from DataSN 0. A scratch copy of the RTL that keeps the expected DataSN's
-  bit 16 after a sequence end failed both runs.
+- The reference model lets a gap reissue an R2T made after its gap header while the task recovers or within 20
+  edges of the header, the interface's bound for a recovery R2T with the engine otherwise idle. The interface
+  states no bound under load, so the model could reject a legal late event there. A model that accepted any
+  reissue would still pass every bench run and the mutant draw. `+test=recovery` reaches the case by sweeping a
+  resend 2 to 11 edges behind the gap header.
 
 ## Documents
 
