@@ -142,6 +142,17 @@ it on the same parasitics, passed at both corners::
    views_compare SS: PASS, no port figure of the model is optimistic
    views_compare FF: PASS, no port figure of the model is optimistic
 
+Release bars
+------------
+
+``make release`` on ``base_eco``, in the same clone pulled to 102cdd2, passed in 27 min::
+
+   PASS  record       26 of 26 items passed, 0 s
+   SIGNOFF PASS dataout_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The sign-off command does not judge the project's own row in ``signoff/pending``, so ``throughput_grants``
+remains a miss of the specification's throughput while tasks wait for R2T entries.
+
 Stage times
 ~~~~~~~~~~~
 
@@ -164,7 +175,6 @@ Local CI (``.ci/run`` on a clean clone of adae1f0 with an empty ``HOME``) passed
 commits after it change documents only.
 
 
-- ``signoff run --release`` was not run. The release bars would fail on the row of ``signoff/pending``.
 - The DRC deck ran on 114 of the die's 570 windows.
 - The driver swap did not act in this run, so it has been seen to work only on ``rel6``'s ``base_eco2`` outside
   the stage.

@@ -44,3 +44,4 @@ rel6_swap,dfa5011,driver swap on base_eco2 (wire30310 BUFx24 R to SL) and full s
 rel7_trials,71b50a4,placement trials from rel6's floorplan (scratch variants),,,,,not run,,,overflow 0.2: 1704 buffers in 751 nets before the tree and -6.1 ps; PLACE_DENSITY 0.56: 905 in 442 and +41.6 ps; overflow 0.18: 14 in 10 and +61.9 ps with 27622 um2 placed
 rel7,88f14ff,GDS and clock screen from a clean clone,,,,0,not run,11000.6,66485,global placement stopped at 18% overflow; 14 buffers before the tree; utilization 53.96% after global route; clock screen 1 driver over 60 ps at TT (61.2 ps); detailed route 47 min on 12 threads
 rel7_eco,88f14ff (bench 38b38ee),ECO on rel7's routed database and full sign-off,7.0,0.0,5.8,0,0 markers (114 of 570 windows),11001.3,66492,1 clock gate split; no driver swap needed; SIGNOFF PASS with 28 checks; make checks PASS (utilization 53.96%; register spread 28.9 ps at SS); 2 h 46 min from synthesis to the last view
+rel7_release,102cdd2,signoff run --release on rel7_eco's database,7.0,0.0,5.8,0,0 markers (114 of 570 windows),11001.3,66492,SIGNOFF PASS with 29 checks; record check matched 26 figures of runs/signoff.csv; throughput_grants stays in signoff/pending

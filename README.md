@@ -32,7 +32,7 @@ and `runs/routed.png` the routing over the same floorplan.
 | Sign-off | SIGNOFF PASS, 28 checks passed |
 | Own checks | `make checks`: PASS |
 | Views | `make views` and `make views-compare`: PASS; no port figure of the Liberty views is optimistic against the derated block |
-| Release bars | not run, since `signoff/pending` is not empty |
+| Release bars | `make release`: SIGNOFF PASS, 29 checks passed, the record check matching 26 figures of `runs/signoff.csv`. The sign-off command does not judge the row of `signoff/pending`, which stays a miss of the specification |
 
 To build the same database, clone 38b38ee or later and run `make signoff`. A stopped `make signoff` starts again
 from the last result that it saved. On this machine's 15 cores `rel7` took 2 h 46 min from synthesis to the last
@@ -97,8 +97,7 @@ worst setup and hold paths and its worst clock slew and slew pins, cut from sign
 
 What remains unchecked or weak:
 
-- The release bars were not run on `rel7`. The ECO's driver swap was tested on `rel6`'s database only, since
-  `rel7` needed none.
+- The ECO's driver swap was tested on `rel6`'s database only, since `rel7` needed none.
 - The DRC deck ran on 114 of the die's 570 windows. The SRAM views are typical only, so their timing, power and
   clock loads are estimates.
 - The ECO stage adds hold buffers from an edit session that times the new leaf nets without wire (`runs/eco.rst`).
