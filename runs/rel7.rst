@@ -145,7 +145,7 @@ it on the same parasitics, passed at both corners::
 Release bars
 ------------
 
-``make release`` on ``base_eco``, in the same clone pulled to 102cdd2, passed in 27 min::
+``make release`` on ``base_eco``, in the same clone pulled to 102cdd2, passed in 22 min::
 
    PASS  record       26 of 26 items passed, 0 s
    SIGNOFF PASS dataout_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
